@@ -7,7 +7,7 @@ Sundowner-CORR specification
 Design
 ======
 
-Sundowner-CORR is a six-channel Galileo E1 and GPS L1C correlator in IHP
+Sundowner-CORR is an eight-channel Galileo E1 and GPS L1C correlator in IHP
 SG13G2, built as one flat level (``sundowner``) that holds the pad ring, the
 core logic (``sundowner_core``) and nine 512x64 SRAMs. The core runs at
 115 MHz.
@@ -28,9 +28,9 @@ next to the core clock pad, holds the test clock multiplexers, the reset
 synchronizers and the root clock gates.
 
 The core module has a ``CHANNELS`` parameter, planned at 8 and acceptable from
-6 to 10 once synthesis gives the area. The first synthesis gave about 6,400
-cells a channel, so ``CHANNELS`` is set to 6, the count nearest the planned
-33,000 instances. Everything seen at the pins, the
+6 to 10 once synthesis gives the area. It is set to 8. At 6 channels four
+channels are two thirds of the engines, which leaves the four-channel power
+target out of reach (section 10). Everything seen at the pins, the
 bit-exact channel arithmetic included, is defined in the Sundowner-CORR
 interface specification.
 
@@ -41,8 +41,8 @@ Unit list
 ---------
 
 The core is built from the units below. The cell counts are those of the
-synthesized netlist at 6 channels, without the buffers that ABC adds (run
-record of the trial netlist).
+synthesized netlist at 8 channels, the buffers that ABC adds included (run
+record of the eight-channel build).
 
 .. list-table::
    :header-rows: 1
@@ -53,18 +53,18 @@ record of the trial netlist).
      - Clock
      - Function
      - Cells
-   * - channel engine (x6)
+   * - channel engine (x8)
      - ``channel``
      - core, own root gates
      - carrier and code NCOs, BOC(1,1) replicas, four correlators, register
        sets, dump buffer
-     - 6 x 6,389
+     - 8 x 4,606
    * - code fetch
      - ``code_fetch``
      - core, bank-group gate
-     - request routing, a round-robin arbiter per bank, bank pipeline, 9-to-6
+     - request routing, a round-robin arbiter per bank, bank pipeline, 9-to-8
        read crossbar
-     - 9,325
+     - 12,839
    * - code bank (x9)
      - ``code_bank``
      - core, bank-group gate
@@ -74,28 +74,28 @@ record of the trial netlist).
      - ``mbist``
      - core, bank-group gate
      - March C- through the macros' BIST ports, result per bank
-     - 1,206
+     - 1,211
    * - packet unit
      - ``packet_unit``
      - core, own root gate
      - decoder, register writes, code-load writer, packet builder
-     - 7,424
+     - 8,068
    * - host port
      - ``host_port``
      - host and core
      - receive symbol FIFO, transmit byte FIFO, nibble serializer
-     - 864
+     - 880
    * - sample port
      - ``sample_port``
      - sample and core
      - capture registers, sample FIFO, broadcast register, sample counter
-     - 434
+     - 422
    * - clock and reset
      - ``clock_reset``
      - all
      - clock multiplexers, reset synchronizers, root gates and their enable
        flops
-     - 87
+     - 49
 
 SRAMs, clock gates, clock multiplexers and synchronizers appear only inside
 the wrappers ``sram_512x64``, ``clock_gate`` (``sg13g2_slgcp_1``),
@@ -284,7 +284,7 @@ Root clock gates
 The idle target needs the clock stopped at the root of every engine and of
 the bank group. The cluster next to the clock root therefore holds, per
 engine, a datapath gate and a register gate, and one gate each for the bank
-group and the packet unit, 14 gates at 6 channels. Each gate's enable comes
+group and the packet unit, 18 gates at 8 channels. Each gate's enable comes
 straight from a flop beside it, with no logic after that flop. The flop's
 input is one OR of wake bits, each of which is a flop on the ungated root
 clock, so that a stopped unit can always be woken. The wake sources are listed
@@ -525,10 +525,10 @@ Floorplan
 Outline
 -------
 
-The outline is set at RTL freeze from the first synthesis. The core area is
-the synthesized cell area plus the 1.351 mm2 of SRAM, divided by the starting
-utilization of 0.52, and the core is square. The derived sizes are listed
-below, from the synthesis of the trial netlist at 6 channels.
+The outline is set at RTL freeze. The core area is the standard-cell area at
+floorplan, scan flops included, plus the 1.351 mm2 of SRAM, divided by the
+starting utilization of 0.52, and the core is square. The derived sizes are
+listed below, from the eight-channel netlist at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -541,24 +541,24 @@ below, from the synthesis of the trial netlist at 6 channels.
      - 9 x 784.48 x 191.34 um
      - 1.351 mm2
    * - cell area
-     - 57,696 synthesized core cells, ABC buffers aside
-     - 0.925 mm2
+     - 81,403 standard cells at floorplan, scan flops and tap cells included
+     - 1.430 mm2
    * - core area
      - (cell area + 1.351 mm2) / 0.52
-     - 4.377 mm2
+     - 5.347 mm2
    * - core side
      - square root of the core area
-     - 2.092 mm (2,092.32 x 2,094.12 um on the site grid)
+     - 2.312 mm (2,312.64 x 2,313.36 um on the site grid)
    * - die side
      - core side + 2 x (140 um bond and seal offset + 180 um pads + 80 um
        ring band)
-     - 2.895 mm
+     - 3.115 mm
    * - pad pitch
      - (die side - 2 x (140 + 180) um) / 16
-     - 141 um
+     - 155 um
    * - spine width
      - core side - 2 x 784.48 um
-     - 523 um
+     - 744 um
    * - pin channel width
      - 300 signals on two horizontal layers at 0.42 um, at 70% of the
        tracks, rounded up to 24 cell rows of 3.78 um
@@ -577,7 +577,7 @@ below, from the synthesis of the trial netlist at 6 channels.
      - 965.7 um
    * - engine band height
      - core side - west stack height
-     - 0.88 mm
+     - 1.10 mm
 
 The macros alone fix a lower bound on the core width. The spine carries about
 850 vertical signals (nine 64-bit read buses, the engines' requests and
@@ -851,8 +851,16 @@ four of eight channels give 0.15 + 0.85 / 2 = 57.5% of full load, so the 60%
 target leaves 2.5 points for shared logic that does not scale. At six
 channels four are two thirds of the engines, and the same reckoning gives
 0.15 + 0.85 x 4 / 6 = 71.7%, so the four-channel target can be met only with
-eight channels. The present build has six channels, and the target stands
-open until the count is raised to eight.
+eight channels.
+
+The bank group is shared, so its registers load only when they carry a word.
+The read capture register of each bank loads after a read or a BIST read, the
+crossbar register of each lane loads with a word for its engine, and the
+shared write register loads with a code write. Each of them therefore sits
+behind a clock gate of its own, and its clock branch runs only in the cycles
+that move a word. Without this the bank group's tree and registers, clocked
+in every cycle while any engine is on, took about half of the four-channel
+power of the first six-channel tree (run record of the eight-channel build).
 
 Verification
 ============

@@ -150,10 +150,22 @@ module code_bank #(
         end
     end
 
-    // Loaded every cycle: the macro holds its output between reads, and a
-    // load enable would put a second mux on the read path.
+    // BIST reads bypass the grant, so they are marked here to load the
+    // capture register as well.
+    reg bist_read_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bist_read_q <= 1'b0;
+        else
+            bist_read_q <= bist_men & bist_ren;
+    end
+
+    // Loaded only after a read, so that synthesis puts the capture register
+    // behind a clock gate rather than a mux on the read path.
     always @(posedge clk) begin
-        read_data <= sram_dout;
+        if ((|access_owner) | bist_read_q)
+            read_data <= sram_dout;
     end
 
     assign busy = (|grant) | (|access_owner) | (|owner);

@@ -53,7 +53,8 @@ module code_fetch #(
     reg [63:0] write_data;
 
     always @(posedge clk) begin
-        write_data <= wr_data & {64{~bank_reset_hold}};
+        if (wr_valid | bank_reset_hold)
+            write_data <= wr_data & {64{~bank_reset_hold}};
     end
 
     // ------------------------------------------------------------------

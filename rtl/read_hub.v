@@ -39,8 +39,12 @@ module read_hub #(
         end
     end
 
+    // Each lane loads only with a word for it, behind its own clock gate
     always @(posedge clk) begin
-        rsp_data <= lane_data;
+        for (e = 0; e < CHANNELS; e = e + 1) begin
+            if (lane_valid[e])
+                rsp_data[64*e +: 64] <= lane_data[64*e +: 64];
+        end
     end
 
 endmodule

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module sundowner #(
-    parameter CHANNELS = 6
+    parameter CHANNELS = 8
 ) (
     input  wire       core_clk,
     input  wire       core_rst_n,
