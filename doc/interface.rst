@@ -838,9 +838,12 @@ sample n + 1.
 In the first period after switch-on, integration begins at the first sample
 for which the channel holds every code word that its replicas need, at most
 64 core cycles after ON takes effect. Earlier samples advance the NCOs but are
-not accumulated, and sample_count counts only the integrated samples. Every
-later period integrates all of its samples. The dump of the first period has
-FIRST set.
+not accumulated, and sample_count counts only the integrated samples. An
+epoch that falls before the first integrated sample ends no period and gives
+no dump, so the first period then runs to the following epoch. A commit that
+takes effect at such an epoch applies there, and the first dump has UPDATED
+set. Every later period integrates all of its samples. The dump of the first
+period has FIRST set.
 
 STARVED is set when a replica lacked its code word at some sample of the
 period, and the sums of that dump are undefined. It never occurs within the

@@ -229,6 +229,11 @@ module channel #(
             integrating <= 1'b1;
     end
 
+    // An epoch ahead of the first integrated sample ends no period, so
+    // that the first dump runs to the next epoch and every later period
+    // integrates all of its samples.
+    wire period_end = epoch & (integrating | start_ready);
+
     // ------------------------------------------------------------------
     // Period flags
     // ------------------------------------------------------------------
@@ -245,10 +250,12 @@ module channel #(
             period_first   <= 1'b1;
             period_updated <= 1'b0;
             period_starved <= 1'b0;
-        end else if (epoch) begin
+        end else if (period_end) begin
             period_first   <= 1'b0;
             period_updated <= commit_now;
             period_starved <= 1'b0;
+        end else if (epoch) begin
+            period_updated <= period_updated | commit_now;
         end else if (starved) begin
             period_starved <= 1'b1;
         end
@@ -273,7 +280,7 @@ module channel #(
             pipe_epoch <= 1'b0;
         end else begin
             pipe_add   <= integrate;
-            pipe_epoch <= epoch;
+            pipe_epoch <= period_end;
         end
     end
 
@@ -379,7 +386,7 @@ module channel #(
         .clk           (clk),
         .clk_root      (clk_root),
         .rst_n         (rst_n),
-        .epoch         (epoch),
+        .epoch         (period_end),
         .first         (period_first),
         .updated       (period_updated),
         .starved       (period_starved | starved),

@@ -850,20 +850,25 @@
     int             starved;
     int             low;
     int             high;
-    for (int s = 0; s < 4; s++) load_code(s, 256);
+    // Two-word codes keep every fetch on banks 0 and 1, and their short
+    // periods lose enough dumps to saturate the lost total.
+    for (int s = 0; s < 2; s++) load_code(s, 256);
+    for (int s = 4; s < 8; s++) load_code(s, 64);
     for (int ch = 0; ch < channels; ch++) begin
-      c = basic_setup(ch % 4, 256, 0.25);
+      c = basic_setup(4 + ch % 4, 64, 0.25);
       c.rate       = RATE_LIMIT - 32'(ch) * 32'd5_000_000;
-      c.code_phase = random.range(0, 200);
+      c.code_phase = random.range(0, 50);
       configure(ch, c);
       chan[ch].allow_lost = 1'b1;
     end
     for (int ch = 0; ch < channels; ch++) switch_on(ch);
-    #(60000.0);
+    #(120000.0);
     all_off();
     for (int ch = 0; ch < channels; ch++)
       check(chan[ch].dumps >= 3, $sformatf("channel %0d: %0d dumps", ch, chan[ch].dumps));
     note($sformatf("sample period %0.3f ns", smp_period_ns));
+    lost_range(low, high);
+    check(low > 255, $sformatf("%0d dumps lost, too few to saturate the lost total", low));
 
     // Codes of two chips lie outside the register ranges. Their channels
     // need a new word every few samples, all from one bank, and the channel
@@ -880,15 +885,16 @@
       configure(ch, c);
     end
     for (int ch = 0; ch < channels; ch++) switch_on(ch);
-    #(40000.0);
+    // Eight full buffers take 15.7 us of link time a round, so the window
+    // gives every channel at least two turns after the last switch-on.
+    #(60000.0);
     all_off();
-    for (int ch = 0; ch < channels; ch++) begin
-      chan[ch].unchecked = 1'b0;
-      check(chan[ch].dumps >= dumps_before[ch] + 2, $sformatf("channel %0d: %0d dumps beside the short codes",
-                                                              ch, chan[ch].dumps - dumps_before[ch]));
-    end
-    lost_range(low, high);
-    check(low > 255, $sformatf("%0d dumps lost, too few to saturate the lost total", low));
+    // The short codes lie outside the register ranges, so their channels
+    // need not begin to integrate and their dumps are not defined. Only the
+    // format of their packets is checked, and channel 0 must keep its dumps.
+    for (int ch = 0; ch < channels; ch++) chan[ch].unchecked = 1'b0;
+    check(chan[0].dumps >= dumps_before[0] + 2, $sformatf("channel 0: %0d dumps beside the short codes",
+                                                          chan[0].dumps - dumps_before[0]));
     short_dumps = 0;
     starved     = 0;
     for (int ch = 1; ch < channels; ch++) begin
@@ -978,6 +984,7 @@
     int             done;
     longint         epoch_n;
     int             target [16];
+    longint         start_phase;
     offsets = '{-1500.0, -500.0, -300.0, -150.0, -60.0, 0.0, 60.0, 150.0, 300.0, 600.0};
 
     load_code(0, 100);
@@ -1033,8 +1040,11 @@
     wait_dumps(0, chan[0].dumps_run + 1, 40000.0);
 
     // a committed code rate on every channel
+    // The rates are halved so that every channel's packets fit the link. At
+    // eight channels a 100-chip period at 0.16 chips a sample is shorter
+    // than eight measurement packets, and dumps would then be lost.
     for (int ch = 1; ch < channels; ch++) begin
-      c = basic_setup(0, 100, 0.16 + 0.004 * ch);
+      c = basic_setup(0, 100, 0.08 + 0.002 * ch);
       c.code_phase = random.range(0, 99);
       configure(ch, c);
     end
@@ -1047,6 +1057,18 @@
     end
     for (int ch = 0; ch < channels; ch++) wait_updated(ch, target[ch], 40000.0);
     for (int ch = 0; ch < channels; ch++) wait_dumps(ch, chan[ch].dumps_run + 1, 40000.0);
+
+    // first epoch at sample 3 x channel, on either side of the integration start
+    all_off();
+    for (int ch = 0; ch < channels; ch++) begin
+      c = basic_setup(0, 100, 0.08 + 0.002 * ch);
+      start_phase  = (longint'(100) << 32) - longint'(3 * ch + 1) * longint'(c.rate);
+      c.code_phase = int'(start_phase >> 32);
+      c.code_frac  = start_phase[31:0];
+      configure(ch, c);
+    end
+    for (int ch = 0; ch < channels; ch++) switch_on(ch);
+    for (int ch = 0; ch < channels; ch++) wait_dumps(ch, 2, 80000.0);
   endtask
 
   // ------------------------------------------------------------------

@@ -582,6 +582,43 @@ package model_pkg;
       return -1;
     endfunction
 
+    // latest drive time of the first epoch that may still precede the first integrated sample
+    function real fill_bound_ns();
+      return base_ns + real'(FILL_CYCLES) * core_period_ns + 20.0;
+    endfunction
+
+    function bit sample_zero_near_on(longint counter);
+      longint d0;
+      d0 = align.settled(counter);
+      return d0 >= sample_at(base_ns - ON_EARLY_NS) && d0 <= sample_at(base_ns + ON_LATE_NS);
+    endfunction
+
+    // 1 when the first dump of a run closes at the second epoch
+    function bit first_epoch_skipped(longint sample_time, longint count, bit updated);
+      longint first_epoch;
+      longint second_epoch;
+      bit     at_first;
+      bit     at_second;
+      work         = state;
+      first_epoch  = run_period(1'b0);
+      if (updated && commit_pending) apply_commit();
+      second_epoch = run_period(1'b0);
+
+      // The integration start must fall inside the fill limit, and before the
+      // first epoch in one case and after it in the other.
+      at_first  = count >= 1 && count <= first_epoch + 1 && first_epoch + 1 - count < FILL_LIMIT;
+      at_second = count <= second_epoch - first_epoch && second_epoch + 1 - count < FILL_LIMIT;
+      if (at_first != at_second) return at_second;
+
+      // a count that fits neither is placed by sample_time while the sample stream is settled
+      if (!align.pending) begin
+        at_first  = sample_zero_near_on(sample_time - (first_epoch + 1));
+        at_second = sample_zero_near_on(sample_time - (second_epoch + 1));
+        if (at_first != at_second) return at_second;
+      end
+      return count > first_epoch + 1;
+    endfunction
+
     // ----------------------------------------------------------------
     // Measurement check
     // ----------------------------------------------------------------
@@ -596,6 +633,7 @@ package model_pkg;
       bit [31:0] carrier;
       int        seen [8];
       bit        apply;
+      bit        skipped;
       bit        fresh;
       longint    period_first;
       longint    epoch_n;
@@ -669,12 +707,25 @@ package model_pkg;
         end
         epoch_n = run_period(1'b0);
         t = drive_ns(epoch_n);
+        if (epochs == 0 && t <= fill_bound_ns())
+          fail($sformatf("%s: bench cannot tell whether the lost first dump closed at the first or the second epoch",
+                         where));
         if (last_first_ns >= 0.0 && t >= last_first_ns && t <= last_last_ns) lost_in_send++;
         previous_epoch_n = last_epoch_n;
         last_epoch_n     = epoch_n;
         state            = work;
         epochs++;
         lost++;
+      end
+
+      // An epoch before the first integrated sample ends no period, and a
+      // commit that takes effect there applies at it.
+      skipped = 1'b0;
+      if (epochs == 0 && first_epoch_skipped(sample_time, count, flags[UPDATED])) begin
+        work         = state;
+        last_epoch_n = run_period(1'b0);
+        state        = work;
+        skipped      = 1'b1;
       end
 
       // this period
@@ -699,9 +750,16 @@ package model_pkg;
 
       if (flags[FIRST] != (epochs == 0 || (carried > 0 && epochs == 0)))
         fail($sformatf("%s: FIRST flag %0d on period %0d of the run", where, flags[FIRST], epochs));
-      if (epochs == 0) begin
+      if (epochs == 0 && skipped) begin
         integ_from = epoch_n + 1 - count;
-        if (integ_from < 0 || integ_from >= FILL_LIMIT)
+        if (integ_from < period_first || integ_from >= FILL_LIMIT)
+          fail($sformatf("%s: first dump at the second epoch counts %0d samples, so integration began at sample %0d, not after the first epoch at sample %0d",
+                         where, count, integ_from, period_first - 1));
+        if (integ_from < period_first) integ_from = period_first;
+        if (integ_from > epoch_n + 1) integ_from = epoch_n + 1;
+      end else if (epochs == 0) begin
+        integ_from = epoch_n + 1 - count;
+        if (integ_from < 0 || integ_from > epoch_n || integ_from >= FILL_LIMIT)
           fail($sformatf("%s: first dump counts %0d samples, so integration began at sample %0d of %0d",
                          where, count, integ_from, epoch_n + 1));
         if (integ_from < 0) integ_from = 0;
@@ -788,6 +846,7 @@ package model_pkg;
       real    t_last;
       int     missing;
       int     maybe;
+      bit     opening;
       if (!run_open) return;
       if (on) off_ns = $realtime;
 
@@ -804,6 +863,7 @@ package model_pkg;
 
       missing = 0;
       maybe   = 0;
+      opening = epochs == 0;
       forever begin
         work = state;
         if (commit_pending && last_epoch_n >= 0) begin
@@ -819,8 +879,10 @@ package model_pkg;
         epoch_n = run_period(1'b0);
         t = drive_ns(epoch_n);
         if (t > off_ns + WRITE_DELAY_NS || t > $realtime) break;
-        if (t + SAMPLE_DELAY_NS < off_ns) missing++;
+        // a first epoch that may precede the first integrated sample need not dump
+        if (t + SAMPLE_DELAY_NS < off_ns && !(opening && t <= fill_bound_ns())) missing++;
         else maybe++;
+        opening = 1'b0;
         if (trace)
           note($sformatf("channel %0d: epoch at sample %0d driven %0.1f ns, %0.1f ns before the switch-off, not received",
                          number, epoch_n, t, off_ns - t));
