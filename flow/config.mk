@@ -79,12 +79,12 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 # Floorplan
 # ------------------------------------------------------------------
 
-# The core holds the 0.925 mm2 of synthesized cells and the 1.351 mm2
-# of SRAM at 52%, in 4,359 sites by 554 rows (2,092.32 x 2,094.12 um),
-# which leaves a spine of 523 um between the two stacks. The die adds
-# 400 um a side for seal ring, bond pads, pad cells and core ring.
-export DIE_AREA  = 0 0 2895 2895
-export CORE_AREA = 400.32 400.68 2492.64 2494.80
+# The core holds the 1.430 mm2 of standard cells at floorplan, scan
+# flops included, and the 1.351 mm2 of SRAM at 52%, in 4,818 sites by
+# 612 rows (2,312.64 x 2,313.36 um). The die adds about 400 um a side
+# for seal ring, bond pads, pad cells and core ring.
+export DIE_AREA  = 0 0 3115 3115
+export CORE_AREA = 400.32 400.68 2712.96 2714.04
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pads.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
