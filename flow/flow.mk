@@ -116,7 +116,6 @@ $(FLOW_BUILD)/route/routed.odb: $(FLOW_BUILD)/route/grouted.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@
 	cp $(FLOW_REPORTS)/5_route_drc.rpt $(@D)/route_drc.rpt
 
-$(FLOW_BUILD)/eco/eco.odb: private override FLOW_THREADS = 8
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha1 $(FLOW_BUILD)/route/routed.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@

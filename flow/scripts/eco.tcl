@@ -12,6 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+set block  [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/eco.txt w]
 
 # ------------------------------------------------------------------
@@ -20,8 +21,9 @@ set report [open $::env(REPORTS_DIR)/eco.txt w]
 
 # One extraction serves both corners, each read by its own read_spef,
 # since a single read leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+
 proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -29,8 +31,7 @@ proc extract_routed {spef} {
   }
 }
 
-proc router_markers {} {
-  set file $::env(REPORTS_DIR)/5_route_drc.rpt
+proc router_markers {file} {
   if {![file exists $file]} {
     return 0
   }
@@ -40,7 +41,40 @@ proc router_markers {} {
   return $count
 }
 
-proc measure {label} {
+proc open_supply_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# OpenSTA's fanout count crashes once the SPEF is read, so nets with
+# more loads than the kit's Liberty limit of 8 are counted here.
+proc fanout_over {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc measure {label drc_file} {
   global report
   set figures [dict create]
   foreach corner $::env(CORNERS) {
@@ -48,37 +82,65 @@ proc measure {label} {
     dict set figures setup_$corner [expr {1e9 * [sta::worst_slack_scene $scene max]}]
     dict set figures hold_$corner  [expr {1e9 * [sta::worst_slack_scene $scene min]}]
   }
-  dict set figures tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+  dict set figures tns      [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+  dict set figures slew     [sta::max_slew_violation_count]
+  dict set figures cap      [sta::max_capacitance_violation_count]
+  dict set figures fanout   [fanout_over 8]
   dict set figures antennas [check_antennas]
-  dict set figures markers [router_markers]
-  set line [format "%-8s setup slow %7.3f fast %7.3f  hold slow %7.3f fast %7.3f  tns %8.3f  antenna nets %d  router markers %d" \
+  dict set figures markers  [router_markers $drc_file]
+  dict set figures supplies [open_supply_pins]
+  set line [format "%-7s setup slow %7.3f fast %7.3f  hold slow %7.3f fast %7.3f  tns %8.3f  slew %d cap %d fanout %d  antenna nets %d  router markers %d  open supply pins %d" \
     $label [dict get $figures setup_slow] [dict get $figures setup_fast] \
     [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures tns] \
-    [dict get $figures antennas] [dict get $figures markers]]
+    [dict get $figures slew] [dict get $figures cap] [dict get $figures fanout] \
+    [dict get $figures antennas] [dict get $figures markers] [dict get $figures supplies]]
   puts $report $line
+  flush $report
   utl::info FLW 940 $line
   return $figures
 }
 
+# Connections and places of the cells and nets, to find what a repair
+# touched. Filler cells are left out, since they are removed and put
+# back.
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+proc connection_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
 extract_routed $::env(RESULTS_DIR)/5_4_eco_before.spef
-set before [measure before]
+set before [measure before $::env(REPORTS_DIR)/5_route_drc.rpt]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_before.txt
-
-set setup_miss [expr {[dict get $before setup_slow] < 0 || [dict get $before setup_fast] < 0}]
-set hold_miss  [expr {[dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0}]
-set open_rules [expr {[dict get $before antennas] > 0 || [dict get $before markers] > 0}]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.txt
 
 # ------------------------------------------------------------------
-# Repair round
+# Repairs
 # ------------------------------------------------------------------
-
-if {!$setup_miss && !$hold_miss && !$open_rules} {
-  puts $report "no timing miss, antenna or router marker on the routed design: the database is kept as routed"
-  close $report
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
-}
 
 # Forwarded clock balance cells stay as the clock tree step set them.
 # insert_buffer appended a number to their names there, so they are
@@ -88,48 +150,160 @@ foreach port {host_rx_ready host_tx_valid host_tx_data_0 host_tx_data_1 host_tx_
   set_dont_touch [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
 
-# Unchanged cells are locked, so that only new and resized cells move
-remove_fillers
+set placed_before    [placement_state]
+set connected_before [connection_state]
+
+# Routing layers as in the routing stage. The routed wires block their
+# own tracks in the incremental global route, so the routing stage's
+# reserve per layer is not applied on top of them: with it, Metal2 kept
+# 367k of the 778k tracks that the wires leave, and the new nets ended
+# in congestion (GRT-0116).
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing_helper
+
+# Cells that kept their master and place are locked, so that only new
+# and resized cells move in legalization.
+set changed_cells {}
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+set cells_after 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  incr cells_after
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} {
+    lappend changed_cells $name
+  } elseif {[lindex [dict get $placed_before $name] 2] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-
-# Routing layers and capacities as in the routing stage
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-global_route -start_incremental
-if {$setup_miss || $hold_miss} {
-  repair_timing_helper
+set new_cells 0
+foreach name $changed_cells {
+  if {![dict exists $placed_before $name]} {
+    incr new_cells
+  }
 }
+set removed_cells [expr {[dict size $placed_before] + $new_cells - $cells_after}]
+
+if {[llength $changed_cells] == 0 && $removed_cells == 0
+    && [dict get $before antennas] == 0 && [dict get $before markers] == 0} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  puts $report "no repair on the routed design: the database is kept as routed"
+  close $report
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+remove_fillers
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+check_placement
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Wires of every net whose pins changed or moved are taken out, so
+# that the detailed router connects them afresh.
+set placed_after [placement_state]
+set moved_cells {}
+dict for {name place} $placed_after {
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $place} {
+    lappend moved_cells $name
+  }
+}
+set rewired {}
+dict for {name pins} [connection_state] {
+  if {![dict exists $connected_before $name] || [dict get $connected_before $name] ne $pins} {
+    dict set rewired $name 1
+  }
+}
+foreach name $moved_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rewired [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $rewired] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set line [format "changes: %d new or resized cells, %d removed, %d moved, %d nets rewired, %d wires removed" \
+  [llength $changed_cells] $removed_cells [llength $moved_cells] [dict size $rewired] $destroyed]
+puts $report $line
+utl::info FLW 941 $line
+
+global_route -end_incremental -verbose
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+set drc_file $::env(REPORTS_DIR)/eco_drc.rpt
+set route_args [list -output_drc $drc_file -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -or_seed $::env(OR_SEED) -verbose 1]
+
+detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rules again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  detailed_route {*}$route_args
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# global_connect passes over dont_touch cells, such as the clock tree
+# step's delay cells before the host output pads, so their supply pins
+# are joined to the net of the same name here.
+set joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set supply [$block findNet $pin]
+    if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] ne "NULL" || $supply eq "NULL"} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $supply
+    $inst setDoNotTouch $held
+    incr joined
+  }
+}
+utl::info FLW 944 "$joined supply pins of dont_touch cells joined"
 check_placement
 
 extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef
-measure after
+set after [measure after $drc_file]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_after.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_after.txt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.txt
 close $report
+
+if {[dict get $after supplies] > 0} {
+  utl::error FLW 942 "[dict get $after supplies] supply pins on no net after the ECO"
+}
+if {[dict get $after markers] > 0} {
+  utl::error FLW 943 "[dict get $after markers] router markers after the ECO"
+}
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
