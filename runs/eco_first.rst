@@ -24,7 +24,8 @@ and the last one is open:
    ECO now sources the same two hook scripts.
 3. With those settings the incremental global route still ends with
    congestion (``GRT-0116`` at ``global_route -end_incremental``), so no
-   ECO database was written. Not diagnosed.
+   ECO database was written. The cause and fix are given in the record of
+   the second round.
 
 The final layout was therefore built from the routed database without the
 ECO's repairs.
