@@ -9,7 +9,7 @@ Design
 
 Sundowner-CORR is a correlator for Galileo E1 and GPS L1C signals. It takes
 2-bit I and Q samples from an L1 front end at 40.92 Msps and correlates them,
-in ``CHANNELS`` channel engines (6 in this chip), against replicas of codes
+in ``CHANNELS`` channel engines (8 in this chip), against replicas of codes
 that the host has loaded into on-chip memory. Once per code period each
 channel produces early, prompt and late pilot sums and a prompt data sum, and
 the chip sends them to the host, which closes the tracking loops and writes

@@ -86,23 +86,27 @@ module code_bank #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grant <= {(CHANNELS+1){1'b0}};
-        end else begin
+        end else if ((|winner) | (|grant)) begin
             grant <= winner;
         end
     end
 
     // Macro inputs have no asynchronous reset, so that a reset never moves
-    // a pin inside its setup window. They clear through the idle grant.
+    // a pin inside its setup window. They load for an access and once more
+    // to clear it, and in every cycle of the reset hold, which clears them
+    // through the idle grant after power-up.
     reg       men_q;
     reg       wen_q;
     reg       ren_q;
     reg [8:0] addr_q;
 
     always @(posedge clk) begin
-        men_q  <= winner_read | winner_write;
-        wen_q  <= winner_write;
-        ren_q  <= winner_read;
-        addr_q <= next_addr;
+        if (winner_read | winner_write | men_q | grant_block) begin
+            men_q  <= winner_read | winner_write;
+            wen_q  <= winner_write;
+            ren_q  <= winner_read;
+            addr_q <= next_addr;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -133,7 +137,7 @@ module code_bank #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_owner <= {CHANNELS{1'b0}};
-        end else begin
+        end else if ((|grant[CHANNELS-1:0]) | (|access_owner)) begin
             access_owner <= grant[CHANNELS-1:0];
         end
     end
@@ -145,7 +149,7 @@ module code_bank #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             owner <= {CHANNELS{1'b0}};
-        end else begin
+        end else if ((|access_owner) | (|owner)) begin
             owner <= access_owner;
         end
     end
