@@ -68,6 +68,11 @@ set_input_delay  {*}$test_clock -min 0.0 $test_inputs
 set_output_delay {*}$test_clock -max 0.0 $test_outputs
 set_output_delay {*}$test_clock -min 0.0 $test_outputs
 
+# With scan_en low the last flop of each chain drives scan_out with its
+# functional value, which no tester or board reads in this mode. The
+# shift and capture modes time these outputs on their own budgets.
+set_false_path -to $test_outputs
+
 # ------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------
