@@ -49,11 +49,123 @@ foreach inst [$block getInsts] {
 detailed_placement
 utl::info FLW 934 "Inserted $count lockup latch drivers"
 
-# The port delays count from the registers' mean clock arrival, which
-# exists only now, so the constraints are read again before repair.
+# The constraints propagate the clocks once the tree is built, so
+# they are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(SUNDOWNER_SDC)
 estimate_parasitics -placement
+
+# Clock net fanout and sink slew
+# Where an H-tree's branch segments are shorter than the buffer
+# distance, the tree builder leaves its root buffer driving up to 32
+# branch buffers, four times the Liberty fanout limit. Some leaf nets
+# reach sinks up to 300 um apart (0.57 ns of slew at read-capture flops
+# beside the banks). Each such net is split by location into groups of
+# at most eight loads, and groups of sinks within 100 um, each behind
+# a buffer of its own. A second pass splits a driver left with more
+# than eight group buffers.
+proc split_by_location {loads count span} {
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $count && $width + $height <= $span)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+                 [split_by_location [lrange $sorted $half end] $count $span]]
+}
+
+set clock_fanout    8
+set clock_sink_span 100.0
+set clock_slew_ns   0.15
+set split_count 0
+foreach pass {1 2} {
+  foreach net [sta::find_all_clk_nets] {
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads  {}
+    set slow   0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin  [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set box  [$inst getBBox]
+      lappend loads [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $pin]
+      if {![$inst isPad] && ![string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+          [get_property $pin slew_max] > $clock_slew_ns} {
+        set slow 1
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $clock_fanout && !$slow} continue
+    set span   [expr {$slow ? $clock_sink_span : 1e9}]
+    set groups [split_by_location $loads $clock_fanout $span]
+    set sta_net [get_nets -of_objects [lindex $loads 0 2]]
+    set box     [[$driver getInst] getBBox]
+    foreach group $groups {
+      set x [expr {([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]]) / [llength $group]}]
+      set y [expr {([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]]) / [llength $group]}]
+      set reach [expr {abs($x - [ord::dbu_to_microns [$box xMin]]) + abs($y - [ord::dbu_to_microns [$box yMin]])}]
+      if {[llength $groups] == 1 && $reach < $clock_sink_span / 2} continue
+      set target [expr {[llength $group] > 1 ? [list -net $sta_net] : {}}]
+      insert_buffer -buffer_cell sg13g2_buf_16 {*}$target \
+        -load_pins [lmap load $group { lindex $load 2 }] -location [list $x $y] -buffer_name clksplit
+      incr split_count
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 936 "Inserted $split_count clock split buffers"
+
+# Data net repair
+# The tree builder moves clock gates towards their sinks, up to 1.4 mm
+# from the logic that drives their enables (5.9 ns of slew on a sample
+# FIFO gate), and the BIST controls reach all nine banks over about
+# 2 mm, which routing made 0.5 pF. Repair runs again on the placed tree
+# with a shorter wire limit.
+repair_design -max_wire_length 700
+
+# Port input hold
+# The port registers are clocked about 3.3 ns (slow) and 1.9 ns (fast)
+# after the clock pin, through the clock multiplexers beside the
+# core_clk pad, against a hold budget of 0 ns at the pin. Left to
+# timing repair, these paths stayed up to 2 ns short, so delay cells
+# are put after each input pad first, until its hold slack meets the
+# margin at both corners. The reset pins reach every register through
+# the reset bypass in the scan modes, and their removal is met the
+# same way.
+set hold_margin_ns 0.08
+set delay_count 0
+foreach port [get_ports {smp_i[*] smp_q[*] host_rx_valid host_rx_data[*] scan_in[*] *_rst_n}] {
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+      set p2c [get_pins [[$iterm getInst] getName]/p2c]
+    }
+  }
+  for {set step 0} {$step < 12 && [get_property $p2c slack_min] < $hold_margin_ns} {incr step} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $p2c] \
+      -buffer_name port_hold
+    incr delay_count
+  }
+}
+utl::info FLW 937 "Inserted $delay_count port input delay cells"
+
+repair_timing_helper
+detailed_placement
+
+# Slew after legalization
+# Legalization moves repair cells by up to 250 um, and left a hold
+# delay cell driving 500 um of wire to an SRAM address pin (0.84 ns of
+# slew against the pin's 0.6 ns). Repair runs again on legal cells.
+estimate_parasitics -placement
+repair_design
 
 # Forwarded clock balance
 # host_tx_clk leaves through the same pad as the data, but its rising
@@ -62,18 +174,21 @@ estimate_parasitics -placement
 # output register restores it (+0.17 ns fast, over 8 ns of setup left
 # at slow). Repair is kept off these cells, because with both corners in
 # one session it cannot judge the forwarded clock.
+set held_cells {}
 foreach port {host_rx_ready host_tx_valid host_tx_data_0 host_tx_data_1 host_tx_data_2 host_tx_data_3} {
   set pad_pin [get_pins u_pad_$port/c2p]
   set net     [get_nets -of_objects $pad_pin]
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $net] -load_pins $pad_pin \
     -buffer_name u_hold_$port -net_name ${port}_held
   set held_net [get_nets -of_objects $pad_pin]
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects $held_net -filter "direction == output"]]
+  lappend held_cells [get_cells -of_objects [get_pins -of_objects $held_net -filter "direction == output"]]
 }
 
 # Supplies of the cells inserted above
+# global_connect passes over dont_touch cells, so the host delay cells
+# are held only once their supplies are connected.
 global_connect
+set_dont_touch $held_cells
 
-repair_timing_helper
 detailed_placement
 check_placement -verbose
