@@ -12,3 +12,4 @@ signoff-layout,01eaa81+,routed,6,79586,,,,0,0,1.430,,signoff size structure plac
 signoff-timing-mean,01eaa81+,routed,6,79586,0.426,,-0.083,,,1.430,,sign-off extraction; port budgets from mean arrival; sdc fails at pads
 signoff-timing-pin,01eaa81+,routed,6,79586,-1.424,,-2.238,,,1.430,,sign-off extraction; port budgets at the pin; sdc passes; input hold and scan_out miss
 eco-6ch,38290de,ECO detailed route,6,80250,-1.124,-1.124,-2.180,0,,,,before figures with pin-edge port budgets; 664 cells inserted; incremental global route clean without reserve; DRT-1010 on 57 read-back SRAM-pin nets
+cts-repair-6ch,2732e1a,clock tree,6,,0.378,0.0,0.066,,,,,all modes slow and fast at placement parasitics; clock-pin slew 149 ps slow and 136 ps typical; clock fanout 8; no electrical miss; insertion 3.77 ns; 2835 hold buffers and 77 pad delay cells
