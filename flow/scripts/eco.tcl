@@ -237,6 +237,31 @@ foreach name $moved_cells {
     }
   }
 }
+# Stubs from tie cells to the SRAMs' mask pins and the nets at the pad
+# cells' core pins reach pins off the routing grid. Read back from the
+# routed database, their wires stop the detailed router with DRT-1010
+# (non-orthogonal wire) although no stored segment is diagonal, so they
+# are routed afresh as well.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pad_pin   0
+  set macro_pin  0
+  set tie_driver 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isPad]} {
+      set pad_pin 1
+    } elseif {[$master isBlock]} {
+      set macro_pin 1
+    } elseif {[string match sg13g2_tie* [$master getName]]} {
+      set tie_driver 1
+    }
+  }
+  if {$pad_pin || ($macro_pin && $tie_driver)} {
+    dict set rewired [$net getName] 1
+  }
+}
+
 set destroyed 0
 foreach name [dict keys $rewired] {
   set net [$block findNet $name]
