@@ -837,13 +837,17 @@ sample n + 1.
 
 In the first period after switch-on, integration begins at the first sample
 for which the channel holds every code word that its replicas need, at most
-64 core cycles after ON takes effect. Earlier samples advance the NCOs but are
+80 core cycles after ON takes effect. Earlier samples advance the NCOs but are
 not accumulated, and sample_count counts only the integrated samples. An
 epoch that falls before the first integrated sample ends no period and gives
-no dump, so the first period then runs to the following epoch. A commit that
-takes effect at such an epoch applies there, and the first dump has UPDATED
-set. Every later period integrates all of its samples. The dump of the first
-period has FIRST set.
+no dump, so the first period then runs to the following epoch. The fetch
+timing decides on which side of the first integrated sample an epoch within
+those 80 cycles falls, so either outcome can be seen. The host tells them
+apart by FIRST, sample_time and sample_count. A commit cannot take effect
+before the first integrated sample, because it needs a second WRITE packet,
+which ends at least 101 core cycles after the one that sets ON. Every later
+period integrates all of its samples. The dump of the first period has FIRST
+set.
 
 STARVED is set when a replica lacked its code word at some sample of the
 period, and the sums of that dump are undefined. It never occurs within the

@@ -254,8 +254,6 @@ module channel #(
             period_first   <= 1'b0;
             period_updated <= commit_now;
             period_starved <= 1'b0;
-        end else if (epoch) begin
-            period_updated <= period_updated | commit_now;
         end else if (starved) begin
             period_starved <= 1'b1;
         end

@@ -18,8 +18,8 @@ package model_pkg;
   localparam real SAMPLE_DELAY_NS = 400.0;    // drive of a sample to its epoch in the core
   localparam real ON_EARLY_NS     = 500.0;    // sample 0 search window around the ON write
   localparam real ON_LATE_NS      = 300.0;
-  localparam int  FILL_LIMIT      = 64;       // integration start after switch-on, samples
-  localparam int  FILL_CYCLES     = 84;       // ON effect plus code window fill, core cycles
+  localparam int  FILL_LIMIT      = 80;       // integration start after switch-on, samples
+  localparam int  FILL_CYCLES     = 100;       // ON effect plus code window fill, core cycles
 
   localparam int COS_TABLE [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
   localparam int SIN_TABLE [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
