@@ -2,11 +2,12 @@
 Sundowner-CORR design review
 =============================
 
-The plan was reviewed against the requirements in two rounds, and its later
+The plan was reviewed against the requirements in two rounds, its later
 changes (symbol FIFO, four-word CODE packets, six channels, the lost total)
-in a third. Every fault shown with a failing case is listed below (DR, R2
-and R3 rows by round) with its severity, its fix and the run that covers
-it.
+in a third, and the change to eight channels with gated bank registers and
+the first-period rule in a fourth. Every fault shown with a failing case is
+listed below (DR, R2, R3 and R4 rows by round) with its severity, its fix
+and the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -217,5 +218,55 @@ it.
    * - R3-8
      - The outline was derived from the synthesized cells without scan flops and buffers, so the placed utilization lies above 52%.
      - low
-     - Open. The utilization script reports both figures; the outline is derived again with the eight-channel netlist.
+     - The outline is derived from the standard-cell area at floorplan, scan flops included, at eight channels (51.98% at floorplan).
      - utilization script
+   * - R4-1
+     - The plan named only the capture, crossbar and write registers as gated. Read that way, macro inputs behind a fine gate that stays shut through the reset hold keep their power-up state, and the first code write opens the group into an unrequested access.
+     - medium
+     - The specification states every bank register's enable: the macro input registers also load in every cycle of the core reset hold.
+     - four-state reset script, chip-select script
+   * - R4-2
+     - With the capture register loaded only after a read, an owner tag left set would reload a stale word into the lane in every cycle and hold the bank-group wake bit.
+     - medium
+     - Grant and owner registers load while they or the stage before them hold a set bit, so tags fall one cycle after the word. Stated in the specification.
+     - ``+test=wake``, ``+test=contention``
+   * - R4-3
+     - A fine-gate enable taken from the grant at a gate near the root loses most of the insertion delay and misses by about 1.5 ns; the insertion check named only the SRAM clock pins.
+     - medium
+     - The enable is the arbiter's winner at a gate beside its registers (budget row added), and insertion is measured to every sink.
+     - clock-tree timing, insertion script
+   * - R4-4
+     - A ``host_rst_n`` after a packet's last byte entered the transmit FIFO cuts a packet whose dump buffer is already released, so it is not sent again, while the interface said that it is.
+     - medium
+     - The interface states the window (up to nine bytes, 0.36 us) and that such a packet is not sent again or counted. No RTL change.
+     - open: no bench run places a reset in that window
+   * - R4-5
+     - Whether an epoch in the first 64 cycles after ON ends a period depends on fetch timing that the pins do not show.
+     - medium
+     - The interface states that either outcome can be seen and how the host tells them apart (FIRST, sample_time, sample_count).
+     - ``+test=commit`` (staggered first epochs)
+   * - R4-6
+     - Five start-up fetches under contention take about 75 cycles, over the stated 64-cycle start limit.
+     - low
+     - The limit is 80 core cycles, derived from five fetches of 14 cycles and the gate's wake latency.
+     - bench start-limit check
+   * - R4-7
+     - A commit taking effect at an epoch ahead of integration, given its own clause, can never happen, since its WRITE ends at least 101 cycles after the ON write.
+     - low
+     - The clause was replaced by that reasoning and the RTL branch for it removed.
+     - review only
+   * - R4-8
+     - In ``+test=contention`` the link keeps only about 40% of the dumps of eight channels at 65-chip codes, so STARVED is seen on few periods.
+     - medium
+     - Open. A longer code in that run would show every period.
+     - open
+   * - R4-9
+     - The throughput figure of 40.9 Msps allows a 0.05% shortfall, which start-up and stop losses of a short run exceed even for a perfect engine.
+     - low
+     - Open. The workload run measures 40.922 Msps over its on-intervals; a check per kept dump is not written.
+     - ``+test=workload``
+   * - R4-10
+     - The floorplan text and wire figures still described six engines and the smaller outline.
+     - low
+     - Text and budget rows updated for the eight-channel outline (all still pass).
+     - review only

@@ -505,8 +505,11 @@ by ``core_rst_n`` alone. A dump lost after the last kept dump of a channel
 is counted only when a later dump of that channel carries it, so a channel
 that is stopped and never restarted can leave losses out of byte 10. A lost
 count is added when the dump buffer that carries it is released after the
-last byte of its packet, so a packet cut by a reset adds nothing and its
-resent copy adds the count once.
+last byte of its packet enters the transmit FIFO, so a packet cut by a reset
+before that adds nothing and its resent copy adds the count once. A packet
+cut by ``host_rst_n`` while its last bytes are still in the transmit FIFO or
+the serializer (up to nine bytes, 0.36 us) is not sent again, and its dump
+and the losses that it carried are not counted again.
 ``CODE_VALID`` is cleared by core reset and by BIST
 start, and set by the first CODE packet written after either.
 ``BIST_RESULT`` is set when BIST completes and cleared by core reset and by
@@ -912,7 +915,8 @@ left half reset. The effect of each pin alone is listed below.
        packet builder, and the error counters
      - ``host_rx_ready`` and ``host_tx_valid`` low
      - status packet with LINK_RESET, and the dump whose packet was cut is
-       sent again
+       sent again if the reset came before the packet's last byte entered
+       the transmit FIFO (see below)
 
 When ``core_rst_n`` and ``host_rst_n`` overlap, the status packet after
 release has CORE_RESET set and may have LINK_RESET set as well. A packet cut

@@ -182,6 +182,18 @@ below.
      - word enters the engine's code window
      - engine
 
+The bank registers load only around an access, so that each group sits
+behind a fine gate of its own. The macro input registers load when the
+arbiter has a winner, once more to clear ``A_MEN`` after the access, and in
+every cycle of the core reset hold. The grant and owner registers load while
+they or the stage before them hold a set bit, so the cycle after the last
+access clears them. The read capture register loads after a read or a BIST
+read, and each crossbar lane only with a word for its engine. Owner tags and
+valid bits therefore fall one cycle after the word has passed, and a held
+data word is never taken again. The enables come from the requests and the
+stage registers, never from a register late in another branch, and each fine
+gate is placed beside its registers.
+
 Each bank has a round-robin arbiter over the engines and the code-load writer.
 With every requester on one bank a request waits at most ``CHANNELS`` cycles,
 so a read returns within 14 cycles at 8 channels and 16 at 10. A primary and a
@@ -655,8 +667,7 @@ Logic placement
 
 The spine between the stacks carries the bank buses down to the read hub at
 its foot and holds the request routing and the BIST controller. The engine
-band below the stacks holds the six engines in two rows of three, below and
-beside the read hub. The sample port sits at the west end of the band, near
+band below the stacks holds the eight engines, below and beside the read hub. The sample port sits at the west end of the band, near
 the sample pads, and the packet unit and host port at the east end, which
 also has the 252 um between the shorter east stack and the band. The clock
 and reset cluster sits at the south edge, next to the ``core_clk`` pad.
@@ -761,29 +772,35 @@ gate level and 0.52 ns per mm of buffered wire (1.6 ns for 3.1 mm).
        clock pin and the capture flops, so the capture flops sit at the data
        pins.
    * - crossbar, edge 3 to 4
-     - one cycle, 2.0 mm and a 9-way AND-OR
-     - 2.0 mm from bank 0's outer data pins to the hub takes 1.1 ns with OCV,
+     - one cycle, 2.2 mm and a 9-way AND-OR
+     - 2.2 mm from bank 0's outer data pins to the hub takes 1.2 ns with OCV,
        and the select four levels (1.4 ns). With 0.71 ns of flop overhead
-       and uncertainty this uses 3.2 ns, and no logic is added later.
+       and uncertainty this uses 3.3 ns, and no logic is added later.
    * - crossbar, edge 4 to 5
      - one cycle, 2.0 mm
      - the hub to the farthest engine takes 1.1 ns, 1.8 ns with overhead.
    * - request, edge 0 to 1
-     - one cycle, 3.1 mm and the arbiter
-     - 8.695 - 0.26 - 0.45 - 1.7 (3.1 mm with OCV) = 6.3 ns, of which the
+     - one cycle, 3.4 mm and the arbiter
+     - 8.695 - 0.26 - 0.45 - 1.9 (3.4 mm with OCV) = 6.1 ns, of which the
        round-robin decision over ``CHANNELS`` + 1 requesters takes about
-       eight levels (2.8 ns), leaving about 3.5 ns.
+       eight levels (2.8 ns), leaving about 3.3 ns.
+   * - bank fine gate enable
+     - one cycle, 3.4 mm and the arbiter
+     - The macro input gate's enable is the arbiter's winner, so it has the
+       request path above, less the gate's setup (0.15 ns) and the earlier
+       clock of a gate one level above its registers (about 0.3 ns), which
+       leaves about 2.8 ns.
    * - root gate enable
-     - one cycle, 2.5 mm and one OR
+     - one cycle, 2.7 mm and one OR
      - The source register is clocked late in the tree (3.5 ns) and the
        enable flop at the root (0.5 ns), which costs 3.5 x 1.05 -
-       0.5 x 0.95 = 3.2 ns. 8.695 - 0.26 - 0.45 - 3.2 - 1.4 (2.5 mm) - 1.0
-       (an OR of up to 13 bits) leaves 2.4 ns.
+       0.5 x 0.95 = 3.2 ns. 8.695 - 0.26 - 0.45 - 3.2 - 1.5 (2.7 mm) - 1.0
+       (an OR of up to 13 bits) leaves 2.3 ns.
    * - core clock insertion
      - 3.5 ns or less
-     - From the pad (up to 0.37 ns) to bank 0's clock pin, about 2.7 mm away
-       through the spine and its channel, the wire takes about 1.4 ns, which
-       leaves about 1.7 ns for the root gate and the buffer levels.
+     - From the pad (up to 0.37 ns) to bank 0's clock pin, about 2.9 mm away
+       through the spine and its channel, the wire takes about 1.5 ns, which
+       leaves about 1.6 ns for the root gate and the buffer levels.
    * - sample input
      - 11 ns after ``smp_clk``
      - Setup has 24.437 - 11 - 0.37 pad - 0.25 - 0.26 = 12.6 ns. The data
@@ -960,7 +977,8 @@ They are listed below.
      - core utilization of the placed design against the outline
      - 0.52 at RTL freeze
    * - clock insertion
-     - ``core_clk`` pad to the farthest SRAM clock pin
+     - ``core_clk`` pad to every clock sink (flops, latches, SRAM clock
+       pins), fine gates included, at every corner
      - 3.5 ns
    * - chip-select count
      - a monitor on the SRAM wrapper counts macro enables against granted
