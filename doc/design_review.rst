@@ -241,7 +241,7 @@ and the run that covers it.
      - The interface states the window (up to nine bytes, 0.36 us) and that such a packet is not sent again or counted. No RTL change.
      - open: no bench run places a reset in that window
    * - R4-5
-     - Whether an epoch in the first 64 cycles after ON ends a period depends on fetch timing that the pins do not show.
+     - Whether an epoch in the first cycles after ON ends a period depends on fetch timing that the pins do not show.
      - medium
      - The interface states that either outcome can be seen and how the host tells them apart (FIRST, sample_time, sample_count).
      - ``+test=commit`` (staggered first epochs)
