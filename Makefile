@@ -59,8 +59,9 @@ clock-slew:
 tm2-spacing:
 	python3 scripts/tm2_spacing.py $(FLOW_BUILD)/final/final.gds
 
-power-loads:
-	OUT=$(MEASURE)/power scripts/power_loads.sh $(FLOW_BUILD)/final/final.v
+power-loads: views
+	OUT=$(MEASURE)/power scripts/power_loads.sh $(FLOW_BUILD)/views/sundowner.v \
+	  $(FLOW_BUILD)/views/sundowner_slow.spef
 
 # Each line prefixed by ! must fail on its bad input
 measure-cases:
@@ -111,7 +112,7 @@ sim-selftest:
 
 # Every check runs even after a failure, and the target fails at the end
 # if any did, so that one run lists every open item.
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	for target in measure simulate measure-cases sim-selftest; do \
