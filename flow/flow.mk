@@ -124,8 +124,11 @@ $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha1 $(FLOW_BUILD)/route/rou
 
 # Final layout
 # The ECO's database stands in for the density fill step, which is
-# off. The kit's seal ring, an Activ and GatPoly fill of the project's
-# own, and the kit's metal fill go into the streamed top cell.
+# off. The kit's seal ring goes into the streamed top cell, then the
+# project's own Activ, GatPoly and Metal1 to Metal5 fill, then the
+# kit's TopMetal fill. The kit's Activ and metal steps are left out:
+# the first does not end on a 3 mm die, and the second leaves the
+# routed core under the Metal2 to Metal5 window minimum.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
               klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -141,9 +144,9 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb $(FLOW_ROOT)/flow/s
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FLOW_RESULTS)/6_final.gds \
 	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(@D)/sealed.gds
 	$(KIT_KLAYOUT) -r $(FLOW_ROOT)/flow/scripts/fill.py -rd input=$(@D)/sealed.gds \
-	  -rd output=$(@D)/front_filled.gds | tee $(@D)/fill.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@.new \
-	  $(@D)/front_filled.gds > $(@D)/metal_fill.log 2>&1
+	  -rd output=$(@D)/filled.gds -rd threads=$(FLOW_THREADS) > $(@D)/fill.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$@.new \
+	  $(@D)/filled.gds > $(@D)/topmetal_fill.log
 	mv $@.new $@
 
 # Hand-off views, one corner a session. They read the final database,
