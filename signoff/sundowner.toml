@@ -14,6 +14,11 @@ gds   = "build/sundowner/final/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The release leaves the kit's extra rules out above 10,000 cells, and
+# on this die they take over an hour.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------
 # Pad cells of each corner
 # ------------------------------------------------------------------
