@@ -121,6 +121,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
+source $::env(POST_DETAIL_ROUTE_TCL)
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -24,3 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 950 "Default routing rule on $ndr_nets clock nets"
+
+# TopMetal2 keep-out
+source [file join [file dirname [info script]] tm2_keep_out.tcl]
+tm2_keep_out add
