@@ -292,6 +292,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+source $::env(POST_DETAIL_ROUTE_TCL)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
