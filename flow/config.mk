@@ -137,7 +137,6 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/scripts/global_route.tcl
-export POST_DETAIL_ROUTE_TCL       = $(FLOW_DIR)/scripts/detail_route.tcl
 export FILL_CELLS                  = sg13g2_fill_1 sg13g2_fill_2
 export DETAILED_ROUTE_END_ITERATION = 40
 

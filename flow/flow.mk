@@ -38,9 +38,10 @@ FLOW_PLACE_INPUTS     = $(FLOW_BUILD)/floorplan/inputs.sha1 \
 FLOW_CTS_INPUTS       = $(FLOW_BUILD)/place/inputs.sha1 \
                         $(addprefix $(FLOW_ROOT)/flow/scripts/, pre_cts.tcl post_cts.tcl)
 FLOW_ROUTE_INPUTS     = $(FLOW_BUILD)/cts/inputs.sha1 \
-                        $(FLOW_ROOT)/flow/scripts/global_route.tcl
+                        $(addprefix $(FLOW_ROOT)/flow/scripts/, \
+                          global_route.tcl detail_route.tcl tm2_keep_out.tcl)
 FLOW_ECO_INPUTS       = $(FLOW_BUILD)/route/inputs.sha1 \
-                        $(FLOW_ROOT)/flow/scripts/eco.tcl
+                        $(addprefix $(FLOW_ROOT)/flow/scripts/, eco.tcl tm2_keep_out.tcl)
 FLOW_FINAL_INPUTS     = $(FLOW_BUILD)/eco/inputs.sha1 \
                         $(FLOW_ROOT)/flow/scripts/fill.py
 FLOW_VIEWS_INPUTS     = $(FLOW_BUILD)/final/inputs.sha1 \
@@ -112,7 +113,8 @@ $(FLOW_BUILD)/route/grouted.odb: $(FLOW_BUILD)/route/inputs.sha1 $(FLOW_BUILD)/c
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 $(FLOW_BUILD)/route/routed.odb: $(FLOW_BUILD)/route/grouted.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  POST_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/detail_route.tcl
 	cp $(FLOW_RESULTS)/5_route.odb $@
 	cp $(FLOW_REPORTS)/5_route_drc.rpt $(@D)/route_drc.rpt
 
@@ -170,6 +172,8 @@ $(FLOW_BUILD)/views/sundowner.gds: $(FLOW_BUILD)/final/final.gds
 floorplan-check: $(FLOW_BUILD)/place/placed.odb
 	cd $(FLOW_ROOT) && openroad -python -no_init -exit scripts/check_floorplan.py \
 	  $(FLOW_BUILD)/place/placed.odb
+	cd $(FLOW_ROOT) && echo 'read_db $(FLOW_BUILD)/place/placed.odb; source flow/scripts/pad_abutment.tcl' | \
+	  openroad -no_init -no_splash -exit
 
 flow-times:
 	@$(FLOW_ORFS) elapsed

@@ -110,8 +110,6 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$io_fill
 }
 
-source [file join [file dirname [info script]] pad_abutment.tcl]
-
 connect_by_abutment
 
 # Bond pads
