@@ -65,7 +65,11 @@ package bench_pkg;
     int         last_refusal;
     int         lost_total;
     int         channels;
+    int         lost_carried;
   } status_t;
+
+  // lost counts of the measurement packets since core reset, as the status total must hold them
+  int lost_carried;
 
   function automatic bit [15:0] crc16(bytes_t data);
     bit [15:0] crc;
@@ -131,6 +135,7 @@ package bench_pkg;
     s.last_refusal  = p[9];
     s.lost_total    = p[10];
     s.channels      = p[11];
+    s.lost_carried  = lost_carried;
     return s;
   endfunction
 
@@ -384,6 +389,14 @@ package bench_pkg;
   int        test_edges;
   real       core_rise_ns;
   int        phase_violations;
+
+  // measurement packets cut by host_rst_n, by channel
+  bytes_t    resend_frame   [16];
+  bit        resend_pending [16];
+  bit        tail_pending   [16];
+  bit [31:0] tail_time      [16];
+  int        head_cuts;
+  int        tail_cuts;
 
   // a reset cuts the packet on the wire; the next nibble starts a SYNC
   function automatic void monitor_cut(bit [7:0] reasons);

@@ -350,6 +350,11 @@
     expect_last_refusal = 0;
     lost_base_min       = 0;
     lost_base_max       = 0;
+    lost_carried        = 0;
+    for (int c = 0; c < 16; c++) begin
+      resend_pending[c] = 1'b0;
+      tail_pending[c]   = 1'b0;
+    end
     lost_range(low, high);
     lost_base_min       = low;
     lost_base_max       = high;

@@ -197,7 +197,6 @@
       c.code_phase = code_phase;
       c.code_frac  = frac;
       configure(ch, c);
-      chan[ch].allow_lost = 1'b1;
     end
 
     // Channels started while the sample port is held in reset all take the
@@ -215,10 +214,12 @@
     all_off();
   endtask
 
+  // Every period is longer than the 15.7 us that eight measurement packets
+  // take, so no dump is lost and STARVED is checked on every period.
   task test_contention();
-    // 65 chips leave one chip in the last word
-    for (int s = 0; s < channels && s < 12; s++) load_code(s, 65);
-    contention_phase(65, 0, -1, 20, RATE_LIMIT - 255, 32'h7FFF, 2, 60000.0);
+    // 193 chips leave one chip in the last word, in periods of 772 samples
+    for (int s = 0; s < channels && s < 12; s++) load_code(s, 193);
+    contention_phase(193, 0, -1, 20, RATE_LIMIT - 255, 32'h7FFF, 4, 120000.0);
 
     load_code(8, 1023);
     load_code(9, 1023);
@@ -245,17 +246,72 @@
     for (int ch = 0; ch < count; ch++) switch_on(ch);
   endtask
 
+  // host_rst_n once the chosen nibble of a measurement packet that carries
+  // lost dumps has reached the host
+  task cut_measurement(int nibble, bit resent);
+    string   where;
+    status_t s;
+    bit      found;
+    real     limit;
+    real     mark_ns;
+    int      ch;
+    int      carried;
+    int      counted;
+    int      cuts;
+    where = resent ? $sformatf("host reset at nibble %0d of a measurement packet", nibble)
+                   : $sformatf("host reset at nibble %0d of 98, in the transmit FIFO's last bytes", nibble);
+    limit = $realtime + 60000.0;
+    while (!(tx_frame.size() >= 6 && tx_frame[1] == TYPE_MEASUREMENT && tx_frame[5] != 0 &&
+             2 * tx_frame.size() + int'(tx_have_high) <= nibble) && $realtime < limit)
+      @(tx_edge);
+    if ($realtime >= limit) begin
+      fail($sformatf("%s: no measurement packet with lost dumps", where));
+      return;
+    end
+    ch      = tx_frame[3];
+    carried = tx_frame[5];
+    while (tx_frame.size() > 0 && 2 * tx_frame.size() + int'(tx_have_high) < nibble) @(tx_edge);
+    check(tx_frame.size() > 0 && tx_frame[3] == ch, $sformatf("%s: packet ended before the cut", where));
+
+    @(host_fall);
+    counted = lost_carried;
+    cuts    = resent ? head_cuts : tail_cuts;
+    mark_ns = $realtime;
+    pulse_reset(1'b0, 1'b0, 1'b1, 200.0);
+    check((resent ? head_cuts : tail_cuts) == cuts + 1, $sformatf("%s: the monitor saw no cut", where));
+
+    // The dump is counted when its last byte enters the transmit FIFO, so the
+    // status after the reset holds the cut packet's losses only in the tail.
+    wait_status(8'(1 << LINK_RESET), mark_ns, 20000.0, s, found);
+    check(found, $sformatf("%s: no LINK_RESET status", where));
+    if (found)
+      check(s.lost_total == saturate(counted + (resent ? 0 : carried)),
+            $sformatf("%s: lost total %0d after the reset, %0d before it and %0d carried by the cut packet",
+                      where, s.lost_total, counted, carried));
+
+    // the next packet of the channel is the resent one, or a later dump
+    limit = $realtime + 60000.0;
+    while ((resend_pending[ch] || tail_pending[ch]) && $realtime < limit) @(host_fall);
+    check(!resend_pending[ch] && !tail_pending[ch], $sformatf("%s: no later packet of channel %0d", where, ch));
+    request_status(s);
+    check(s.lost_total == saturate(s.lost_carried),
+          $sformatf("%s: lost total %0d, packets carried %0d", where, s.lost_total, s.lost_carried));
+    if (resent) note($sformatf("%s: channel %0d, %0d lost dumps carried, sent again", where, ch, carried));
+    else note($sformatf("%s: channel %0d, %0d lost dumps carried, not sent again", where, ch, carried));
+  endtask
+
   task test_resets();
-    status_t   s;
-    bit        found;
-    real       done_ns;
-    real       mark_ns;
-    int        id;
-    int        dumps_before [4];
-    int        gaps;
-    bytes_t    cut;
-    bytes_t    probe;
-    bit [63:0] words [$];
+    status_t        s;
+    bit             found;
+    real            done_ns;
+    real            mark_ns;
+    int             id;
+    int             dumps_before [4];
+    int             gaps;
+    bytes_t         cut;
+    bytes_t         probe;
+    bit [63:0]      words [$];
+    channel_setup_t c;
 
     start_tracking(4, 128);
     for (int ch = 0; ch < 4; ch++) wait_dumps(ch, 1, 40000.0);
@@ -344,6 +400,23 @@
     check(s.on_mask == 16'h0, $sformatf("test mode: on mask %04h", s.on_mask));
     start_tracking(2, 128);
     for (int ch = 0; ch < 2; ch++) wait_dumps(ch, 2, 40000.0);
+
+    // host_rst_n early in a measurement packet and in its last bytes, with
+    // short periods so that most packets carry lost dumps
+    all_off();
+    for (int slot = 0; slot < 4; slot++) load_code(slot, 64);
+    for (int ch = 0; ch < channels; ch++) begin
+      c = basic_setup(ch % 4, 64, 0.25);
+      c.rate       = RATE_LIMIT - 32'(ch) * 32'd3_000_000;
+      c.code_phase = random.range(0, 40);
+      configure(ch, c);
+      chan[ch].allow_lost = 1'b1;
+    end
+    for (int ch = 0; ch < channels; ch++) switch_on(ch);
+    for (int ch = 0; ch < channels; ch++) wait_dumps(ch, 1, 60000.0);
+    cut_measurement(random.range(12, 70), 1'b1);
+    cut_measurement(random.range(86, 97), 1'b0);
+    for (int ch = 0; ch < channels; ch++) wait_dumps(ch, chan[ch].dumps_run + 1, 60000.0);
   endtask
 
   // ------------------------------------------------------------------

@@ -176,13 +176,33 @@
         fail($sformatf("unexpected discard or refusal: %s", status_text(s)));
       if (channels != 0 && s.channels != channels)
         fail($sformatf("status reports %0d channels, earlier %0d", s.channels, channels));
+      check(s.lost_total == (lost_carried > 255 ? 255 : lost_carried),
+            $sformatf("status lost total %0d, the measurement packets since core reset carried %0d",
+                      s.lost_total, lost_carried));
     end else if (f[1] == TYPE_MEASUREMENT && f[2] == MEASUREMENT_LENGTH) begin
       measurement_packets++;
       channel = payload[0];
-      if (channels == 0 || channel >= channels)
+      lost_carried += payload[2];
+      if (channels == 0 || channel >= channels) begin
         fail($sformatf("measurement packet for channel %0d", channel));
-      else
+      end else begin
+        if (resend_pending[channel]) begin
+          resend_pending[channel] = 1'b0;
+          for (int i = 0; i < resend_frame[channel].size(); i++)
+            if (f[i] != resend_frame[channel][i]) begin
+              fail($sformatf("channel %0d: packet cut by host_rst_n after %0d bytes not sent again, the next differs at byte %0d",
+                             channel, resend_frame[channel].size(), i));
+              break;
+            end
+        end
+        if (tail_pending[channel]) begin
+          tail_pending[channel] = 1'b0;
+          check(get32(payload, 3) != tail_time[channel],
+                $sformatf("channel %0d: packet cut by host_rst_n in its last bytes sent again, sample_time %0d",
+                          channel, tail_time[channel]));
+        end
         chan[channel].check(payload, first_ns, last_ns);
+      end
     end else begin
       fail($sformatf("transmit packet with type %02h and length %0d", f[1], f[2]));
     end
@@ -203,12 +223,53 @@
     end
   endfunction
 
+  // ------------------------------------------------------------------
+  // Packets cut by host_rst_n
+  // ------------------------------------------------------------------
+
+  // A measurement packet cut by host_rst_n is sent again only if its last
+  // byte had not yet entered the transmit FIFO, which with the serializer
+  // holds nine bytes. The bench takes a cut with 14 or more bytes still to
+  // come as resent and one with 6 or fewer as not, the margins covering the
+  // output register and the FIFO's pointer synchronizers. No run cuts in
+  // between.
+  localparam int PACKET_NIBBLES = 2 * (5 + MEASUREMENT_LENGTH);
+  localparam int HEAD_NIBBLES   = 28;
+  localparam int TAIL_NIBBLES   = 12;
+
+  function automatic void take_link_cut();
+    int     left;
+    int     channel;
+    bytes_t payload;
+    if (tx_frame.size() < 4 || tx_frame[1] != TYPE_MEASUREMENT) return;
+    channel = tx_frame[3];
+    if (channels == 0 || channel >= channels) return;
+    left = PACKET_NIBBLES - 2 * tx_frame.size() - int'(tx_have_high);
+    if (left >= HEAD_NIBBLES) begin
+      head_cuts++;
+      resend_frame[channel]   = tx_frame;
+      resend_pending[channel] = 1'b1;
+    end else if (left <= TAIL_NIBBLES) begin
+      // the dump is consumed, so the model takes what reached the host
+      tail_cuts++;
+      for (int i = 3; i < tx_frame.size(); i++) payload.push_back(tx_frame[i]);
+      tail_time[channel]    = get32(payload, 3);
+      tail_pending[channel] = 1'b1;
+      lost_carried += payload[2];
+      while (payload.size() < MEASUREMENT_LENGTH) payload.push_back(8'h00);
+      chan[channel].check(payload, tx_frame_first_ns, $realtime, tx_frame.size() - 3);
+    end else begin
+      fail($sformatf("bench: host_rst_n cut a measurement packet %0d nibbles before its end", left));
+    end
+  endfunction
+
   // The host captures on the rising edge of host_tx_clk, which reads the
   // nibble launched at the edge before. The cut is taken when the monitor
   // first sees the reset, so that a nibble sampled in the time step of the
   // assertion still counts to the old packet.
   always @(posedge host_tx_clk) begin
     if (link_reset && cut_reasons != 0) begin
+      if (cut_reasons == 8'(1 << LINK_RESET)) take_link_cut();
       monitor_cut(cut_reasons);
       cut_reasons = '0;
     end

@@ -198,7 +198,7 @@ package model_pkg;
     endfunction
 
     function bit evaluate(longint counter0, longint term_first, longint n_from, longint n_to,
-                          int seen [8], real window_ns, output string detail);
+                          int seen [8], int sums, real window_ns, output string detail);
       int     acc [8];
       bit     same;
       longint keep_cut    [$];
@@ -222,7 +222,7 @@ package model_pkg;
 
       if (!pending) begin
         same = accumulate(-1, counter0, term_first, n_from, n_to, acc);
-        for (int r = 0; r < 8; r++) same &= (acc[r] == seen[r]);
+        for (int r = 0; r < sums; r++) same &= (acc[r] == seen[r]);
         if (!same)
           detail = $sformatf("expected %s, seen %s", accumulator_text(acc), accumulator_text(seen));
         return same;
@@ -230,7 +230,7 @@ package model_pkg;
 
       for (int k = 0; k < candidate_cut.size(); k++) begin
         same = accumulate(k, counter0, term_first, n_from, n_to, acc);
-        for (int r = 0; r < 8; r++) same &= (acc[r] == seen[r]);
+        for (int r = 0; r < sums; r++) same &= (acc[r] == seen[r]);
         if (same) begin
           keep_cut.push_back(candidate_cut[k]);
           keep_offset.push_back(candidate_offset[k]);
@@ -623,7 +623,9 @@ package model_pkg;
     // Measurement check
     // ----------------------------------------------------------------
 
-    function void check(bytes_t p, real first_ns, real last_ns);
+    // A packet cut in its last bytes gives fewer than 44 payload bytes, and
+    // only the sums that arrived whole are compared.
+    function void check(bytes_t p, real first_ns, real last_ns, int complete = MEASUREMENT_LENGTH);
       bit [7:0]  flags;
       int        lost_count;
       longint    sample_time;
@@ -647,6 +649,7 @@ package model_pkg;
       int        decision;
       int        carried;
       int        errors_before;
+      int        sums;
 
       flags       = p[1];
       lost_count  = p[2];
@@ -656,6 +659,9 @@ package model_pkg;
       code_frac   = get32(p, 12);
       carrier     = get32(p, 16);
       for (int r = 0; r < 8; r++) seen[r] = wrap24(int'({p[20+3*r], p[21+3*r], p[22+3*r]}));
+      sums = (complete - 20) / 3;
+      if (sums < 0) sums = 0;
+      if (sums > 8) sums = 8;
       where = $sformatf("channel %0d dump at sample_time %0d", number, sample_time);
       checks++;
       errors_before = errors;
@@ -774,7 +780,7 @@ package model_pkg;
         fail($sformatf("%s: phases seen index %0d frac %08h carrier %08h, expected %0d %08h %08h",
                        where, code_index, code_frac, carrier, work.phase >> 32, work.phase[31:0], work.theta));
 
-      if (!align.evaluate(counter0, period_first, integ_from, epoch_n, seen, base_ns, detail))
+      if (!align.evaluate(counter0, period_first, integ_from, epoch_n, seen, sums, base_ns, detail))
         fail($sformatf("%s (period of %0d samples, flags %02h): %s", where, epoch_n + 1 - period_first,
                        flags, detail));
       if (counter0 + epoch_n > align.max_counter) align.max_counter = counter0 + epoch_n;
@@ -824,7 +830,7 @@ package model_pkg;
       last_first_ns = first_ns;
       last_last_ns  = last_ns;
 
-      if (errors == errors_before) exact++;
+      if (errors == errors_before && sums == 8) exact++;
 
       // integration span
       integrated += count;

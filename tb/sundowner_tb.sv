@@ -178,6 +178,14 @@ module sundowner_tb;
     cut_reasons         = '0;
     first_expected      = 1'b0;
     measurement_packets = 0;
+    lost_carried        = 0;
+    head_cuts           = 0;
+    tail_cuts           = 0;
+    for (int c = 0; c < 16; c++) begin
+      resend_pending[c] = 1'b0;
+      tail_pending[c]   = 1'b0;
+      tail_time[c]      = '0;
+    end
     status_packets      = 0;
     signal_on           = 1'b0;
     scan_en             = 1'b0;
