@@ -239,7 +239,7 @@ and the run that covers it.
      - A ``host_rst_n`` after a packet's last byte entered the transmit FIFO cuts a packet whose dump buffer is already released, so it is not sent again, while the interface said that it is.
      - medium
      - The interface states the window (up to nine bytes, 0.36 us) and that such a packet is not sent again or counted. No RTL change.
-     - open: no bench run places a reset in that window
+     - ``+test=resets`` (host reset in a packet's head and in its last bytes)
    * - R4-5
      - Whether an epoch in the first cycles after ON ends a period depends on fetch timing that the pins do not show.
      - medium
@@ -258,8 +258,8 @@ and the run that covers it.
    * - R4-8
      - In ``+test=contention`` the link keeps only about 40% of the dumps of eight channels at 65-chip codes, so STARVED is seen on few periods.
      - medium
-     - Open. A longer code in that run would show every period.
-     - open
+     - The run uses 193-chip codes (18.9 us periods), so every dump reaches the host and no loss is allowed.
+     - ``+test=contention``
    * - R4-9
      - The throughput figure of 40.9 Msps allows a 0.05% shortfall, which start-up and stop losses of a short run exceed even for a perfect engine.
      - low

@@ -1017,7 +1017,8 @@ register, bank, buffer or link, or states that their order is free.
        A receive packet cut by the reset fails its CRC or is cut off by the
        decoder reset, and is never executed. A transmit packet cut by it
        fails its CRC at the host. After ``host_rst_n`` the dump is sent
-       again, and after ``core_rst_n`` it is lost with the channel state.
+       again unless the packet's last byte had entered the transmit FIFO,
+       and after ``core_rst_n`` it is lost with the channel state.
    * - ``host_rst_n`` while a CODE packet is being written
      - The order is free, and some of its words may be written. Sending the
        packet again completes the load.
