@@ -1,0 +1,50 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 3d9ee40, the last change to ``rtl/``. Later RTL
+changes need a reason from a report, a review or a failing test, and each is
+recorded here with that reason.
+
+Changes before the freeze
+-------------------------
+
+The first full pass at six channels called for the changes below, each
+reviewed in the fourth round of the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 09d054f
+     - ``CHANNELS`` = 8; read capture, crossbar lane and write registers
+       loaded only with a word
+     - four-channel power target (run record of the eight-channel build)
+   * - f5dfc1c
+     - an epoch ahead of the first integrated sample ends no period
+     - ``+test=commit +seed=7``, second period short by 5 samples
+   * - aab9c1c
+     - macro input, grant and owner registers of each bank loaded only
+       around an access
+     - four-channel share at 60.0% on the first eight-channel tree
+   * - 3d9ee40
+     - the dead commit branch at an early epoch removed
+     - design review R4-7, and the only RTL line that coverage missed
+
+Verification at the freeze
+--------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` passed on the frozen
+RTL with the testbench of commit e80dc85: 16 of 16 bench items, 99.81% of
+lines and 99.83% of branches, 27 of 30 mutants caught in the full draw and 19
+of 20 in the control draw. Four survivors are listed in ``signoff/pending``
+with the reason that each cannot be seen at the ports.
+
+Outline
+-------
+
+The outline follows from the eight-channel netlist at floorplan, scan flops
+included: 1.430 mm2 of standard cells and 1.351 mm2 of SRAM at 52% give a
+core of 2,312.64 x 2,313.36 um and a die of 3,115 x 3,115 um (51.98% at
+floorplan, 53.4% after placement).
