@@ -201,6 +201,7 @@ if {[llength $changed_cells] == 0 && $removed_cells == 0
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
+  tm2_keep_out remove
   puts $report "no repair on the routed design: the database is kept as routed"
   close $report
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
@@ -292,7 +293,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-source $::env(POST_DETAIL_ROUTE_TCL)
+tm2_keep_out remove
 
 filler_placement $::env(FILL_CELLS)
 global_connect
