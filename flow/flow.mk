@@ -128,7 +128,8 @@ $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha1 $(FLOW_BUILD)/route/rou
 # project's own Activ, GatPoly and Metal1 to Metal5 fill, then the
 # kit's TopMetal fill. The kit's Activ and metal steps are left out:
 # the first does not end on a 3 mm die, and the second leaves the
-# routed core under the Metal2 to Metal5 window minimum.
+# routed core under the Metal2 to Metal5 window minimum. KLayout takes
+# the format from the name's suffix, so every file ends in .gds.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
               klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -145,9 +146,9 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb $(FLOW_ROOT)/flow/s
 	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(@D)/sealed.gds
 	$(KIT_KLAYOUT) -r $(FLOW_ROOT)/flow/scripts/fill.py -rd input=$(@D)/sealed.gds \
 	  -rd output=$(@D)/filled.gds -rd threads=$(FLOW_THREADS) > $(@D)/fill.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$@.new \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(@D)/topmetal_filled.gds \
 	  $(@D)/filled.gds > $(@D)/topmetal_fill.log
-	mv $@.new $@
+	mv $(@D)/topmetal_filled.gds $@
 
 # Hand-off views, one corner a session. They read the final database,
 # so they can be written while the GDS is filled (make -j2 final views).

@@ -65,8 +65,9 @@ pad_outlines.merge()
 # ------------------------------------------------------------------
 
 # The kit's own Activ step flattens every device layer of the die and
-# did not end within half an hour on 3 mm. Cell outlines, grown by the
-# largest Activ and GatPoly spacing rule, serve as the keep-out here.
+# did not end within half an hour on 3 mm. Cell outlines and the seal
+# ring, grown by the largest Activ and GatPoly spacing rule, serve as
+# the keep-out here.
 # Each GatPoly bar crosses its Activ square with 0.4 um end caps
 # (GFil.j), as the kit's pattern does, and bars stay 0.8 um apart
 # (GFil.c) across the unit's edges.
@@ -75,7 +76,8 @@ FRONT_UNIT     = (10.0, 5.0)
 ACTIV_SQUARES  = [(0.8, 0.8, 4.2, 4.2), (5.8, 0.8, 9.2, 4.2)]
 GATPOLY_BARS   = [(0.4, 1.0, 4.6, 3.4), (5.4, 1.0, 9.6, 3.4)]
 
-front_free = inside - outlines.sized(um(FRONT_KEEP_OUT))
+# The seal ring's inner Activ and pSD ring ends on the edge of its hole
+front_free = inside.sized(-um(FRONT_KEEP_OUT)) - outlines.sized(um(FRONT_KEEP_OUT))
 
 front = layout.create_cell("sg13g2_fill_front")
 for rectangle in ACTIV_SQUARES:
