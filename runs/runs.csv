@@ -11,3 +11,4 @@ route-6ch,01eaa81+,detailed route,6,79586,-0.174,-0.903,-0.085,0,0,1.428,63.0,fl
 signoff-layout,01eaa81+,routed,6,79586,,,,0,0,1.430,,signoff size structure placement antenna macros routing pass; grid fails on 12 supply pins of 6 delay cells
 signoff-timing-mean,01eaa81+,routed,6,79586,0.426,,-0.083,,,1.430,,sign-off extraction; port budgets from mean arrival; sdc fails at pads
 signoff-timing-pin,01eaa81+,routed,6,79586,-1.424,,-2.238,,,1.430,,sign-off extraction; port budgets at the pin; sdc passes; input hold and scan_out miss
+final-gds-6ch,01eaa81+,final GDS,6,79586,,,,,1117,1.430,,sealed and filled; density deck clean; GFil.d 1113 at seal ring (fill fixed after) and TM2.bR 4; lvs passes
