@@ -13,3 +13,4 @@ signoff-timing-mean,01eaa81+,routed,6,79586,0.426,,-0.083,,,1.430,,sign-off extr
 signoff-timing-pin,01eaa81+,routed,6,79586,-1.424,,-2.238,,,1.430,,sign-off extraction; port budgets at the pin; sdc passes; input hold and scan_out miss
 eco-6ch,38290de,ECO detailed route,6,80250,-1.124,-1.124,-2.180,0,,,,before figures with pin-edge port budgets; 664 cells inserted; incremental global route clean without reserve; DRT-1010 on 57 read-back SRAM-pin nets
 cts-repair-6ch,2732e1a,clock tree,6,,0.378,0.0,0.066,,,,,all modes slow and fast at placement parasitics; clock-pin slew 149 ps slow and 136 ps typical; clock fanout 8; no electrical miss; insertion 3.77 ns; 2835 hold buffers and 77 pad delay cells
+final-gds-6ch,01eaa81+,final GDS,6,79586,,,,,1117,1.430,,sealed and filled; density deck clean; GFil.d 1113 at seal ring (fill fixed after) and TM2.bR 4; lvs passes
