@@ -238,28 +238,20 @@ foreach name $moved_cells {
     }
   }
 }
-# Stubs from tie cells to the SRAMs' mask pins and the nets at the pad
-# cells' core pins reach pins off the routing grid. Read back from the
-# routed database, their wires stop the detailed router with DRT-1010
-# (non-orthogonal wire) although no stored segment is diagonal, so they
-# are routed afresh as well.
+# Nets at the SRAM pins and at the pad cells' core pins reach pins off
+# the routing grid. Read back from the routed database, their wires stop
+# the detailed router with DRT-1010 (non-orthogonal wire) although no
+# stored segment is diagonal, first on 57 tie stubs and pad nets and,
+# once those were rerouted, on signal nets at the SRAM pin rows, so every
+# such net is routed afresh.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set pad_pin   0
-  set macro_pin  0
-  set tie_driver 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isPad]} {
-      set pad_pin 1
-    } elseif {[$master isBlock]} {
-      set macro_pin 1
-    } elseif {[string match sg13g2_tie* [$master getName]]} {
-      set tie_driver 1
+    if {[$master isPad] || [$master isBlock]} {
+      dict set rewired [$net getName] 1
+      break
     }
-  }
-  if {$pad_pin || ($macro_pin && $tie_driver)} {
-    dict set rewired [$net getName] 1
   }
 }
 
