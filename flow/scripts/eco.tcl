@@ -238,20 +238,14 @@ foreach name $moved_cells {
     }
   }
 }
-# Nets at the SRAM pins and at the pad cells' core pins reach pins off
-# the routing grid. Read back from the routed database, their wires stop
-# the detailed router with DRT-1010 (non-orthogonal wire) although no
-# stored segment is diagonal, first on 57 tie stubs and pad nets and,
-# once those were rerouted, on signal nets at the SRAM pin rows, so every
-# such net is routed afresh.
+# The detailed router routes every net that has a guide and keeps the
+# old wires as obstacles. Kept, they gave a million markers in the first
+# iterations on the eight-channel design, and their read-back wires at
+# the SRAM and pad pins stop it with DRT-1010 (non-orthogonal wire), so
+# every signal wire is taken out and the guides are kept.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isPad] || [$master isBlock]} {
-      dict set rewired [$net getName] 1
-      break
-    }
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set rewired [$net getName] 1
   }
 }
 
