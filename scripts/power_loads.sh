@@ -35,4 +35,8 @@ python3 scripts/vcd_windows.py $out/workload.log $out/workload.vcd power_trace.b
 rm $out/workload.vcd
 
 # Power
-DESIGN=$netlist WINDOWS=$out ${2:+SPEF=$2} openroad -no_init -no_splash -exit scripts/power_loads.tcl
+# An expansion cannot form an assignment, so the parasitics are exported
+if [ -n "${2:-}" ]; then
+  export SPEF=$2
+fi
+DESIGN=$netlist WINDOWS=$out openroad -no_init -no_splash -exit scripts/power_loads.tcl
