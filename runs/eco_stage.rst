@@ -113,3 +113,41 @@ final layout from the ECO and the sign-off groups slack, electrical and grid
 were not run. The earlier stages' input hashes differ from the build folder's,
 since the constraints and post_cts.tcl changed after the routing run, so
 the ECO was run by the stage's ORFS command rather than make.
+
+6. Eight-channel design
+-----------------------
+
+On the eight-channel routed database the ECO ran three times with
+``make eco``.
+
+1. With the wires of the tie stubs and pad nets taken out, DRT-1010 came
+   back on 40 other nets, every one of them with a pin on an SRAM or a pad
+   cell (commit 857b343 routes all such nets afresh).
+2. With the wires of those 3,154 nets taken out the router started, but it
+   routed every net that had a guide against the kept wires and did not
+   converge:
+
+   .. code-block:: text
+
+      [INFO DRT-0199]   Number of violations = 1001546.
+      [INFO DRT-0199]   Number of violations = 997165.
+
+   The run was stopped after the second iteration.
+3. With every signal wire taken out and the guides kept, the detailed route
+   reached 0 markers in about 35 minutes, and three antenna rounds left no
+   violation. The stage's own figures, flow constraints, OpenRCX extraction:
+
+   .. code-block:: text
+
+      before  setup slow   0.273 fast   2.872  hold slow   0.064 fast  -0.134  tns    0.000
+              slew 169 cap 11 fanout 15  antenna nets 0  router markers 0  open supply pins 1166640
+      changes: 434 new or resized cells, 0 removed, 434 moved, 102555 nets rewired, 102093 wires removed
+      after   setup slow   0.358 fast   2.873  hold slow   0.214 fast   0.035  tns    0.000
+              slew 162 cap 12 fanout 7  antenna nets 0  router markers 0  open supply pins 0
+
+repair_design did not clear the slew misses at the SRAM input pins, whose
+limit comes from the constraints, and sign-off still reports them
+(Sign-off of the eight-channel layout, section 2). The final database and
+GDS of the ECO were made by the final recipe's commands run one by one,
+because the sign-off run of the earlier layout was still reading
+``build/sundowner/final``.

@@ -14,3 +14,8 @@ signoff-timing-pin,01eaa81+,routed,6,79586,-1.424,,-2.238,,,1.430,,sign-off extr
 eco-6ch,38290de,ECO detailed route,6,80250,-1.124,-1.124,-2.180,0,,,,before figures with pin-edge port budgets; 664 cells inserted; incremental global route clean without reserve; DRT-1010 on 57 read-back SRAM-pin nets
 cts-repair-6ch,2732e1a,clock tree,6,,0.378,0.0,0.066,,,,,all modes slow and fast at placement parasitics; clock-pin slew 149 ps slow and 136 ps typical; clock fanout 8; no electrical miss; insertion 3.77 ns; 2835 hold buffers and 77 pad delay cells
 final-gds-6ch,01eaa81+,final GDS,6,79586,,,,,1117,1.430,,sealed and filled; density deck clean; GFil.d 1113 at seal ring (fill fixed after) and TM2.bR 4; lvs passes
+cts-8ch,3d9ee40,clock tree,8,102870,0.000,0.0,0.080,,,,,flow SDC at placement parasitics; no setup miss; 264 split buffers; 3061 hold buffers; 76 pad delay cells
+route-8ch,3d9ee40,detailed route,8,103088,0.273,0.0,-0.134,0,0,1.848,59.8,flow SDC extracted; 67 min detailed route; 5 antenna rounds left 1
+eco-8ch,3d9ee40,ECO,8,,0.358,0.0,0.035,0,0,,,flow SDC extracted; every signal wire rerouted with kept guides; 434 cells added or resized; slew misses at SRAM pins remain
+signoff-8ch,3d9ee40,routed without ECO,8,103088,-0.123,-0.123,-0.103,0,0,1.848,59.8,sign-off extraction; drc and lvs pass; electrical and clocks fail; power 51.36 mW; IR 0.50%
+signoff-eco-8ch,3d9ee40,ECO layout,8,,-0.027,-0.027,,0,,,,sign-off extraction; every hold check passes; electrical and clocks fail
