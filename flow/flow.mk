@@ -173,8 +173,8 @@ $(FLOW_BUILD)/views/sundowner.gds: $(FLOW_BUILD)/final/final.gds
 floorplan-check: $(FLOW_BUILD)/place/placed.odb
 	cd $(FLOW_ROOT) && openroad -python -no_init -exit scripts/check_floorplan.py \
 	  $(FLOW_BUILD)/place/placed.odb
-	cd $(FLOW_ROOT) && echo 'read_db $(FLOW_BUILD)/place/placed.odb; source flow/scripts/pad_abutment.tcl' | \
-	  openroad -no_init -no_splash -exit
+	cd $(FLOW_ROOT) && DESIGN=$(FLOW_BUILD)/place/placed.odb \
+	  openroad -no_init -no_splash -exit flow/scripts/pad_abutment.tcl
 
 flow-times:
 	@$(FLOW_ORFS) elapsed

@@ -5,6 +5,9 @@
 # Some of the kit's supply pads break its rules where they abut another
 # pad, and an IO filler between them clears that. The floorplan stops
 # when a supply pad touches any pad other than a filler.
+if {[info exists ::env(DESIGN)]} {
+  read_db $::env(DESIGN)
+}
 set block   [ord::get_db_block]
 set pads    [list]
 set abutted [list]
