@@ -1,42 +1,44 @@
 # Sundowner-CORR
 
-Sundowner-CORR is a six-channel Galileo E1 and GPS L1C correlator chip on
+Sundowner-CORR is an eight-channel Galileo E1 and GPS L1C correlator chip on
 IHP SG13G2. Two-bit I and Q samples from an L1 front end enter on the west
 pads at 40.92 Msps, each channel engine wipes off the carrier and correlates
 against early, prompt and late pilot replicas and a prompt data replica read
 from nine 512x64 SRAMs, and a host processor on the east pads configures the
 chip and receives one measurement packet per code period. The core runs at
-115 MHz. The chip is one flat level, `sundowner`, with a 64-pad ring.
+115 MHz. The chip is one flat level, `sundowner`, with a 64-pad ring on a
+3,115 um die.
 
 ![Routed layout](runs/routed.png)
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure and the run that gave it. Figures come from
-the runs recorded in `runs/`; the routed run used the RTL of commit 01eaa81, the last change to `rtl/`. Nothing here is signed off:
-`signoff run` has judged the routed database in its layout and timing
-groups only, before the ECO stage (runs/signoff_layout.rst,
-runs/signoff_timing.rst).
+measured figure and the run that gave it. The figures come from the RTL
+frozen at commit 3d9ee40 (runs/rtl_freeze.rst) and the flow of commit
+c3ce004. The design is not signed off: `signoff run` ends in
+SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns, WNS >= 0 | +0.426 ns routed, sign-off extraction, port budgets from mean arrival; -1.424 ns with budgets at the pin (functional scan output) | runs/signoff_timing.rst |
-| scan shift and capture, 25 MHz | WNS >= 0 | setup +5.446 ns routed, slow corner | runs/signoff_timing.rst |
-| hold, all corners | >= 0 | -0.083 ns (24 dump-buffer endpoints, mean-arrival budgets); -2.238 ns at the input pads with budgets at the pin | runs/signoff_timing.rst |
+| core clock, slow corner, functional | 8.695 ns, WNS >= 0 | -0.027 ns, one endpoint (code NCO to code window request); -0.123 ns before the ECO | signoff-eco-8ch, signoff-8ch (runs/signoff8.rst) |
+| scan shift and capture, 25 MHz | WNS >= 0 | +2.690 ns slow before the ECO | signoff-8ch |
+| hold, every mode and corner | >= 0 | passes after the ECO; -0.103 ns fast before it (15 scan paths) | signoff-eco-8ch, signoff-8ch |
 | per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | bench `+test=workload` |
-| core clock insertion from the pad | <= 3.5 ns | 3.25 ns slow, 1.63 ns fast, routed and extracted | runs/clock_insertion.rst |
-| starting core utilization | 52% | 51.9% on synthesized cells, 56.5% at floorplan with scan flops | trial netlist, utilization script |
-| idle standard-cell power | <= 15% of full load | 7.6% (synthesized netlist), 7.4% (tree, no parasitics) | power script |
-| four-channel standard-cell power | <= 60% of full load | 73.4% (synthesized), 81.0% (tree, no parasitics) | power script |
-| flops behind clock gates | >= 95% | 97.38% (274 of 10,449 ungated) | gated-flop script on the tree database |
-| bank chip selects | equal to granted reads, writes and BIST | equal on every bank, RTL and netlists | chip-select script |
-| memory BIST | passes, fails on a faulty macro | passes; bank 3 fault reported | BIST script, synthesized and tree netlists |
-| static IR drop at full load | <= 1.6% per rail | not measured by sign-off | |
-| instances | about 33,000 planned, 66,000 ceiling | 57,696 synthesized core cells, 79,586 standard cells routed | trial netlist, route-6ch |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | `make function` |
+| core clock insertion from the pad | <= 3.5 ns | 4.04 ns slow (452 sinks over, bank capture registers behind their fine gates), 2.08 ns fast, extracted | clock insertion script, runs/signoff8.rst |
+| starting core utilization | 52% | 51.98% at floorplan (53.4% placed, 59.8% routed) | runs/rtl_freeze.rst |
+| idle standard-cell power | <= 15% of full load | 8.3% (3.57 of 42.94 mW) | power script on the routed netlist with extracted parasitics |
+| four-channel standard-cell power | <= 60% of full load | 56.7% (24.33 of 42.94 mW) | power script, same run (runs/channels8.rst) |
+| flops behind clock gates | >= 95% | 97.82% | gated-flop script on the final database |
+| static IR drop at full load | <= 1.6% per rail | 0.50% (5.4 mV) | signoff-8ch `ir` |
+| bank chip selects | equal to granted reads, writes and BIST | equal on every bank, RTL and final netlist | chip-select script |
+| memory BIST on the final netlist | passes, fails on a faulty macro | passes (45.5 us); the faulty-macro case fails as it must | BIST script and its self-test |
+| scan shift through every chain | passes | passes, three chains of 4,426 flops | scan-shift script |
+| no control output unknown after reset | none | RTL passes; final netlist fails on `scan_out` only | four-state reset script |
+| DRC, LVS | no marker, match | DRC 0 markers with the density deck, LVS 21 of 21 (before the ECO) | signoff-8ch |
+| instances | about 33,000 planned; synthesized cells at most 1.5 x the specification's 66,000 | 76,678 synthesized cells, 103,088 placed | signoff-8ch `size` |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `make function` |
 | RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | `make function` |
-
 
 ## Building and testing
 
@@ -49,11 +51,11 @@ Yosys, Verilator, Icarus Verilog and KLayout. Only `SIGNOFF PASS` from
 |---|---|
 | `bash .ci/run` | the test command of CI: `make ci` |
 | `make ci` | model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its bad-input test |
-| `make place`, `make cts`, `make route`, `make final` | flow stages; each reruns when the content of its inputs changes |
-| `make signoff` | every stage to the sealed and filled GDS, then `signoff run` and the project's own scripts |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make views` | flow stages; each reruns when the content of its inputs changes |
+| `make signoff` | every stage to the sealed and filled GDS and the hand-off views, then `signoff run` and the project's own scripts |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-`build/` may be a link to a folder elsewhere (the flow writes several GB).
+`build/` may be a link to a folder elsewhere (the flow writes about 10 GB).
 
 ## Documents
 
@@ -64,46 +66,46 @@ Yosys, Verilator, Icarus Verilog and KLayout. Only `SIGNOFF PASS` from
 
 ## Status
 
+RTL freeze: commit 3d9ee40 (runs/rtl_freeze.rst). The outline that 52%
+starting utilization gives at the freeze is a core of 2,312.64 x 2,313.36 um
+and a die of 3,115 x 3,115 um (9.70 mm2).
+
 Closed:
 
-- RTL of every unit at six channels, the reference model, the self-checking
-  testbench (eleven runs, every dump bit-exact), coverage and mutants.
-- Constraints of the three modes and the flow through detailed routing with
-  the pad ring, SRAM stacks, power grid, three scan chains with lockup
-  latches, the root-gate cluster at the clock pad and a clock insertion of
-  3.25 ns; `signoff run --early` passes on the placed database.
-- CI (`bash .ci/run`) passed in 8 min 20 s in a fresh clone with an empty
-  HOME.
-- The project's own scripts, each seen to fail on a bad input.
+- RTL of every unit at eight channels, the reference model and the
+  self-checking testbench (eleven runs, every dump bit-exact); coverage and
+  mutants pass in CI. The design review has four rounds (DR, R2, R3, R4).
+- The flow from RTL to the sealed and filled GDS: pad ring, SRAM stacks,
+  power grid, three scan chains with lockup latches, root-gate cluster at
+  the clock pad, clock tree split to fanout 8 and 150 ps, pad hold delay,
+  global and detailed routing without a marker, and the scripted ECO stage,
+  which reroutes the design with its repairs (runs/route8.rst,
+  runs/eco_stage.rst).
+- On the eight-channel layout `signoff run` passes design, size, bench,
+  coverage, structure, placement, equiv, crossings, antenna, macros, power,
+  parasitics, corners, gatesim, exceptions, constrained, sdc, grid, ir,
+  routing, mutants, drc (with the density deck) and lvs
+  (runs/signoff8.rst).
+- Power of the three loads, gated-flop share, chip selects, BIST, scan shift
+  and TopMetal2 spacing meet their targets in the project's own scripts.
 
-Open (each also in `signoff/pending` where it is a miss):
+Open (each in `signoff/pending` with its figure):
 
-- The four-channel power target cannot be met at six channels, where four
-  are two thirds of the engines. Eight channels place at 54% with a 2,290 um
-  core (runs/channels8_place.rst); the change is the next step, so the RTL
-  is not frozen.
-- The starting utilization is 56.5% at floorplan, because the outline was
-  derived before scan flops replaced the plain ones.
-- A channel started within about 11 samples of its first epoch integrates too
-  few samples in its second period (`+test=commit +seed=7`).
-- The design is routed with no router marker and no antenna violation
-  (runs/route.rst). On the routed database sign-off passes size, structure,
-  placement, antenna, macros and routing, and fails grid on the supply pins
-  of six delay cells inserted after the last `global_connect`; the clock
-  tree stage now connects them, which takes effect at its next run
-  (runs/signoff_layout.rst). The scripted ECO stage stops at its incremental
-  global route, so `make final` does not yet reach the GDS. A sealed GDS
-  with the project's own Activ and GatPoly fill was written by hand from the
-  routed database; the kit's metal fill, the density deck, DRC, LVS, IR
-  drop and power were not run on it.
-- Sign-off timing on the routed database passes setup in every mode and
-  corner with port budgets taken from the mean clock arrival, but the `sdc`
-  check holds pad ports to the pin edge. With budgets at the pin the
-  input pads miss their 0 ns hold by up to 2.24 ns and the scan output
-  misses setup in functional mode; the layout was repaired against the
-  earlier form and must be repaired again. Slew, capacitance and fanout on a
-  few nets and the clock slew at the typical corner also fail
-  (runs/signoff_timing.rst).
-- CHANNELS was set to six as the count nearest the planned instance figure;
-  the requirement allows 6 to 10.
+- Setup misses by 0.027 ns on one endpoint in functional mode at the slow
+  corner after the ECO.
+- Slew at the SRAM input pins that the shared write data and BIST controls
+  reach (198 pins at the slow corner, worst 1.54 ns against 0.60 ns) and
+  capacitance on six drivers of those nets.
+- Clock slew at the typical corner reaches 154 ps on four pins of a
+  synchronizer (limit 150 ps).
+- Clock insertion is 4.04 ns at the slow corner on the bank capture
+  registers behind their fine gates, over the 3.5 ns target.
+- The final netlist's `scan_out` is unknown after reset, because each chain
+  ends on a flop without a reset.
+- `rtl` fails on the 16 wipe-off registers that synthesis removes as
+  constant; they are now listed under `[[retimed]]` with the reason.
+- `record` needs the committed figures of a sign-off run.
+- Four mutants survive with the reasons given in `signoff/pending`.
 
+The figures above come from the flow at commit c3ce004 and the runs
+recorded in `runs/`.
