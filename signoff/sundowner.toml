@@ -111,14 +111,6 @@ stage  = "layout"
 reason = "scan flops, their chains and the test enables of the clock gates that synthesis inserts are added in the layout"
 
 # ------------------------------------------------------------------
-# Registers that synthesis removed
-# ------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_core.g_channel*.u_channel.inphase", "u_core.g_channel*.u_channel.quadrature"]
-reason    = "every wiped-off sample is an odd value (a table entry of 1 or 3 plus twice the other), so bit 0 of the wipe-off registers is always 1 and synthesis keeps no flop for it; the registers are listed whole, so their other bits rest on the random runs"
-
-# ------------------------------------------------------------------
 # Listed structures
 # ------------------------------------------------------------------
 

@@ -195,18 +195,6 @@ foreach name $changed_cells {
 }
 set removed_cells [expr {[dict size $placed_before] + $new_cells - $cells_after}]
 
-if {[llength $changed_cells] == 0 && $removed_cells == 0
-    && [dict get $before antennas] == 0 && [dict get $before markers] == 0} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  tm2_keep_out remove
-  puts $report "no repair on the routed design: the database is kept as routed"
-  close $report
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
-}
 
 remove_fillers
 detailed_placement
@@ -305,6 +293,11 @@ foreach inst [$block getInsts] {
 utl::info FLW 944 "$joined supply pins of dont_touch cells joined"
 check_placement
 
+# Extraction drops the router's patch shapes from the wires, which left
+# 28,900 minimum-area markers in a database written after it, so the
+# database is written first.
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef
 set after [measure after $drc_file]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_after.txt
@@ -318,5 +311,3 @@ if {[dict get $after supplies] > 0} {
 if {[dict get $after markers] > 0} {
   utl::error FLW 943 "[dict get $after markers] router markers after the ECO"
 }
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
