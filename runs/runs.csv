@@ -18,4 +18,4 @@ cts-8ch,3d9ee40,clock tree,8,102870,0.000,0.0,0.080,,,,,flow SDC at placement pa
 route-8ch,3d9ee40,detailed route,8,103088,0.273,0.0,-0.134,0,0,1.848,59.8,flow SDC extracted; 67 min detailed route; 5 antenna rounds left 1
 eco-8ch,3d9ee40,ECO,8,,0.358,0.0,0.035,0,0,,,flow SDC extracted; every signal wire rerouted with kept guides; 434 cells added or resized; slew misses at SRAM pins remain
 signoff-8ch,3d9ee40,routed without ECO,8,103088,-0.123,-0.123,-0.103,0,0,1.848,59.8,sign-off extraction; drc and lvs pass; electrical and clocks fail; power 51.36 mW; IR 0.50%
-signoff-eco-8ch,3d9ee40,ECO layout,8,,-0.027,-0.027,,0,,,,sign-off extraction; every hold check passes; electrical and clocks fail
+signoff-eco-8ch,3d9ee40,ECO layout,8,,-0.027,-0.027,0.048,0,28910,,,sign-off extraction; every hold check passes; routing fails on 28910 minimum-area markers (patches dropped by extraction before the write); drc and lvs stopped

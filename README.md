@@ -21,21 +21,22 @@ SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, functional | 8.695 ns, WNS >= 0 | -0.027 ns, one endpoint (code NCO to code window request); -0.123 ns before the ECO | signoff-eco-8ch, signoff-8ch (runs/signoff8.rst) |
-| scan shift and capture, 25 MHz | WNS >= 0 | +2.690 ns slow before the ECO | signoff-8ch |
-| hold, every mode and corner | >= 0 | passes after the ECO; -0.103 ns fast before it (15 scan paths) | signoff-eco-8ch, signoff-8ch |
+| core clock, slow corner, functional | 8.695 ns, WNS >= 0 | -0.123 ns on one endpoint (code NCO to code window request) | signoff-8ch (runs/signoff8.rst) |
+| scan shift and capture, 25 MHz | WNS >= 0 | +2.690 ns slow | signoff-8ch |
+| hold, every mode and corner | >= 0 | -0.103 ns fast, -0.059 ns typical on 15 scan paths between banks; the ECO cleared them but its layout lost its routing patches | signoff-8ch, signoff-eco-8ch |
 | per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | bench `+test=workload` |
-| core clock insertion from the pad | <= 3.5 ns | 4.04 ns slow (452 sinks over, bank capture registers behind their fine gates), 2.08 ns fast, extracted | clock insertion script, runs/signoff8.rst |
+| core clock insertion from the pad | <= 3.5 ns | 4.04 ns slow (about 450 sinks over: bank capture registers behind their fine gates), 2.08 ns fast, extracted | clock insertion script (runs/signoff8.rst) |
 | starting core utilization | 52% | 51.98% at floorplan (53.4% placed, 59.8% routed) | runs/rtl_freeze.rst |
 | idle standard-cell power | <= 15% of full load | 8.3% (3.57 of 42.94 mW) | power script on the routed netlist with extracted parasitics |
-| four-channel standard-cell power | <= 60% of full load | 56.7% (24.33 of 42.94 mW) | power script, same run (runs/channels8.rst) |
+| four-channel standard-cell power | <= 60% of full load | 56.7% (24.33 of 42.94 mW) | same run (runs/channels8.rst) |
 | flops behind clock gates | >= 95% | 97.82% | gated-flop script on the final database |
 | static IR drop at full load | <= 1.6% per rail | 0.50% (5.4 mV) | signoff-8ch `ir` |
 | bank chip selects | equal to granted reads, writes and BIST | equal on every bank, RTL and final netlist | chip-select script |
 | memory BIST on the final netlist | passes, fails on a faulty macro | passes (45.5 us); the faulty-macro case fails as it must | BIST script and its self-test |
 | scan shift through every chain | passes | passes, three chains of 4,426 flops | scan-shift script |
 | no control output unknown after reset | none | RTL passes; final netlist fails on `scan_out` only | four-state reset script |
-| DRC, LVS | no marker, match | DRC 0 markers with the density deck, LVS 21 of 21 (before the ECO) | signoff-8ch |
+| DRC, LVS | no marker, match | DRC 0 markers with the density deck, LVS 21 of 21 | signoff-8ch |
+| TopMetal2 spacing (TM2.bR) | none | 0 | TopMetal2 spacing script |
 | instances | about 33,000 planned; synthesized cells at most 1.5 x the specification's 66,000 | 76,678 synthesized cells, 103,088 placed | signoff-8ch `size` |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `make function` |
 | RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | `make function` |
@@ -78,11 +79,9 @@ Closed:
 - The flow from RTL to the sealed and filled GDS: pad ring, SRAM stacks,
   power grid, three scan chains with lockup latches, root-gate cluster at
   the clock pad, clock tree split to fanout 8 and 150 ps, pad hold delay,
-  global and detailed routing without a marker, and the scripted ECO stage,
-  which reroutes the design with its repairs (runs/route8.rst,
-  runs/eco_stage.rst).
-- On the eight-channel layout `signoff run` passes design, size, bench,
-  coverage, structure, placement, equiv, crossings, antenna, macros, power,
+  and global and detailed routing without a marker (runs/route8.rst).
+- On the hand-off layout `signoff run` passes design, size, bench, coverage,
+  structure, placement, equiv, crossings, antenna, macros, power,
   parasitics, corners, gatesim, exceptions, constrained, sdc, grid, ir,
   routing, mutants, drc (with the density deck) and lvs
   (runs/signoff8.rst).
@@ -91,21 +90,24 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Setup misses by 0.027 ns on one endpoint in functional mode at the slow
-  corner after the ECO.
+- Setup misses by 0.123 ns on one endpoint and hold by up to 0.103 ns on 15
+  scan paths. The ECO stage repaired both, but it wrote its database after
+  an extraction that drops the router's patches, so its layout broke the
+  minimum-area rule; the script is fixed and was not run again.
 - Slew at the SRAM input pins that the shared write data and BIST controls
-  reach (198 pins at the slow corner, worst 1.54 ns against 0.60 ns) and
-  capacitance on six drivers of those nets.
+  reach (215 pins at the slow corner) and capacitance on six of their
+  drivers.
 - Clock slew at the typical corner reaches 154 ps on four pins of a
   synchronizer (limit 150 ps).
 - Clock insertion is 4.04 ns at the slow corner on the bank capture
   registers behind their fine gates, over the 3.5 ns target.
 - The final netlist's `scan_out` is unknown after reset, because each chain
   ends on a flop without a reset.
-- `rtl` fails on the 16 wipe-off registers that synthesis removes as
-  constant; they are now listed under `[[retimed]]` with the reason.
-- `record` needs the committed figures of a sign-off run.
+- `rtl` fails because synthesis keeps no flop for bit 0 of the wipe-off
+  registers, which is always 1.
 - Four mutants survive with the reasons given in `signoff/pending`.
+- `make signoff` was not run as one command from a clean checkout: the
+  stages ran one by one.
 
 The figures above come from the flow at commit c3ce004 and the runs
 recorded in `runs/`.
