@@ -87,6 +87,8 @@ Closed:
   (runs/signoff8.rst).
 - Power of the three loads, gated-flop share, chip selects, BIST, scan shift
   and TopMetal2 spacing meet their targets in the project's own scripts.
+- CI (`bash .ci/run`) passed in 11 min 37 s in a fresh clone with an empty
+  HOME at commit b077da6, four threads.
 
 Open (each in `signoff/pending` with its figure):
 
