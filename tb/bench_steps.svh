@@ -188,7 +188,9 @@
     value[SEC_PHASE]     = c.sec_phase;
     if (chan[ch].on) fail($sformatf("bench: configure of running channel %0d", ch));
     for (int r = CARRIER_FREQ; r <= SPACING; r++)
-      if (chan[ch].active[r] != value[r] || chan[ch].staged[r] != value[r]) write_register(ch, r, value[r]);
+      if (chan[ch].active[r] != value[r] || chan[ch].staged[r] != value[r] ||
+          (chan[ch].either_set && chan[ch].other_set[r] != value[r]))
+        write_register(ch, r, value[r]);
     for (int r = CARRIER_PHASE; r <= SEC_PHASE; r++)
       if (chan[ch].start[r] != value[r]) write_register(ch, r, value[r]);
   endtask

@@ -1048,6 +1048,10 @@
     write_register(ch, SPACING, spacing);
   endtask
 
+  localparam int  STOP_TRIALS   = 32;
+  localparam real STOP_FIRST_NS = -50.0;
+  localparam real STOP_STEP_NS  = 1.3;
+
   task test_commit();
     channel_setup_t c;
     real            epoch_ns;
@@ -1142,6 +1146,40 @@
     end
     for (int ch = 0; ch < channels; ch++) switch_on(ch);
     for (int ch = 0; ch < channels; ch++) wait_dumps(ch, 2, 80000.0);
+
+    // stop at the commit epoch, restart without rewriting
+    // The stop is swept across the epoch that applies the commit. A restart
+    // that leaves the staged registers alone must run with the old or the
+    // committed set whole, and the model takes the set from the first dump.
+    // The window holds the point at the 115 MHz clock where the outcome turns
+    // from the old set to the committed one, and both must be seen.
+    all_off();
+    for (int ch = 0; ch < channels; ch++) begin
+      c = basic_setup(0, 100, 0.2);
+      configure(ch, c);
+      switch_on(ch);
+      wait_dumps(ch, 1, 40000.0);
+      for (int i = 0; i < STOP_TRIALS; i++) begin
+        stage(ch, random.next32() % 32'd800_000 - 32'd400_000, c.rate + random.next32() % 32'd40_000_000,
+              32'h1000 + random.next32() % 32'h6000);
+        epoch_n = chan[ch].epoch_after($realtime + 3000.0, epoch_ns);
+        commit(ch);
+        wait_until(epoch_ns + STOP_FIRST_NS + STOP_STEP_NS * real'(i) - 44.0 * host_period_ns);
+        if (trace)
+          note($sformatf("channel %0d: stop %0.1f ns from the epoch drive", ch,
+                         STOP_FIRST_NS + STOP_STEP_NS * real'(i)));
+        switch_off(ch);
+        drain();
+        switch_on(ch);
+        wait_dumps(ch, 1, 40000.0);
+      end
+      note($sformatf("channel %0d: %0d restarts with the old set, %0d with the committed set", ch,
+                     chan[ch].restarts_either[0], chan[ch].restarts_either[1]));
+      check(chan[ch].restarts_either[0] > 0 && chan[ch].restarts_either[1] > 0,
+            $sformatf("channel %0d: stops at the commit epoch never gave both outcomes", ch));
+      switch_off(ch);
+      drain();
+    end
   endtask
 
   // ------------------------------------------------------------------

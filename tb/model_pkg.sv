@@ -269,6 +269,8 @@ package model_pkg;
     real       commit_ns;
     bit [31:0] commit_value [3];
     bit        active_unknown;
+    bit        either_set;
+    bit [31:0] other_set    [3];
     real       on_ns;
     real       base_ns;
     real       off_ns;
@@ -308,6 +310,7 @@ package model_pkg;
     real       span_first_ns;
     real       span_last_ns;
     int        spans;
+    int        restarts_either [2];
 
     function new(int index, sample_alignment alignment);
       number = index;
@@ -332,6 +335,7 @@ package model_pkg;
       span_first_ns = 0.0;
       span_last_ns  = 0.0;
       spans         = 0;
+      restarts_either = '{0, 0};
     endfunction
 
     // core reset
@@ -346,6 +350,7 @@ package model_pkg;
       commit_pending = 1'b0;
       commit_ns      = 0.0;
       active_unknown = 1'b0;
+      either_set     = 1'b0;
       run_open       = 1'b0;
       counter_known  = 1'b0;
       counter_from_zero = 1'b0;
@@ -369,8 +374,9 @@ package model_pkg;
         fail($sformatf("bench: write to channel %0d before its stop has drained", number));
       if (!on) begin
         if (index <= SPACING) begin
-          active[index] = data;
-          staged[index] = data;
+          active[index]    = data;
+          staged[index]    = data;
+          other_set[index] = data;
         end else if (index <= SEC_PHASE) begin
           start[index] = data;
         end else if (data[0]) begin
@@ -401,8 +407,6 @@ package model_pkg;
 
     function void switch_on(real now, real base);
       if (run_open) finish();
-      if (active_unknown)
-        fail($sformatf("bench: channel %0d started with an active set that the bench cannot tell", number));
       on          = 1'b1;
       on_ns       = now;
       base_ns     = (base > now) ? base : now;
@@ -620,6 +624,48 @@ package model_pkg;
     endfunction
 
     // ----------------------------------------------------------------
+    // Active set after a stop at a commit epoch
+    // ----------------------------------------------------------------
+
+    // Picks the register set, old or committed, whose phases at one of the
+    // first epochs of the run match the dump. A mixed set matches neither.
+    function void resolve_set(bytes_t p, string where);
+      bit [31:0] sets [2][3];
+      int        epochs_tried;
+      int        pick;
+      sets[0]      = active;
+      sets[1]      = other_set;
+      epochs_tried = int'(p[2]) + 2;
+      pick         = -1;
+      for (int k = 0; k < 2 && pick < 0; k++) begin
+        work         = state;
+        work.freq    = sets[k][CARRIER_FREQ];
+        work.rate    = {2'b00, sets[k][CODE_RATE][29:0]};
+        work.spacing = longint'(sets[k][SPACING][14:0]) << 16;
+        for (int e = 0; e < epochs_tried && pick < 0; e++) begin
+          void'(run_period(1'b0));
+          if ((work.phase >> 32) == longint'({p[10], p[11]}) && work.phase[31:0] == get32(p, 12) &&
+              work.theta == get32(p, 16))
+            pick = k;
+        end
+      end
+      either_set = 1'b0;
+      if (pick < 0) begin
+        fail($sformatf("%s: restart after a stop at a commit epoch runs with neither the old nor the committed register set",
+                       where));
+        return;
+      end
+      if (trace)
+        note($sformatf("channel %0d: restart runs with the %s register set", number, pick ? "committed" : "old"));
+      restarts_either[pick]++;
+      active        = sets[pick];
+      staged        = sets[pick];
+      state.freq    = active[CARRIER_FREQ];
+      state.rate    = {2'b00, active[CODE_RATE][29:0]};
+      state.spacing = longint'(active[SPACING][14:0]) << 16;
+    endfunction
+
+    // ----------------------------------------------------------------
     // Measurement check
     // ----------------------------------------------------------------
 
@@ -683,6 +729,7 @@ package model_pkg;
         return;
       end
       if (flags[STARVED]) fail($sformatf("%s: STARVED flag set", where));
+      if (either_set && epochs == 0) resolve_set(p, where);
       if (flags[7:4] != 0) fail($sformatf("%s: flags %02h with bits 7:4 set", where, flags));
       if (flags[LOST] != (lost_count != 0))
         fail($sformatf("%s: LOST flag %0d with lost count %0d", where, flags[LOST], lost_count));
@@ -878,6 +925,7 @@ package model_pkg;
             apply_commit();
             active         = commit_value;
             commit_pending = 1'b0;
+            active_unknown = 1'b0;
           end else if (t_last + SAMPLE_DELAY_NS >= commit_ns) begin
             active_unknown = 1'b1;
           end
@@ -901,6 +949,14 @@ package model_pkg;
       carry_limit   = missing + maybe;
       if (missing > 0 && !allow_lost)
         fail($sformatf("channel %0d: %0d dumps before the switch-off never arrived", number, missing));
+      // A commit whose epoch may have preceded the stop leaves either set
+      // active, and the first dump of the next run tells which.
+      if (active_unknown && commit_pending) begin
+        either_set = 1'b1;
+        other_set  = commit_value;
+      end
+      active_unknown = 1'b0;
+
       // a stop reloads the staged set from the active one
       commit_pending = 1'b0;
       staged         = active;
