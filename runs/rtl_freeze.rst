@@ -36,10 +36,10 @@ Verification at the freeze
 --------------------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` passed on the frozen
-RTL with the testbench of commit e80dc85: 16 of 16 bench items, 99.81% of
-lines and 99.83% of branches, 27 of 30 mutants caught in the full draw and 19
-of 20 in the control draw. Four survivors are listed in ``signoff/pending``
-with the reason that each cannot be seen at the ports.
+RTL with the testbench of commit 7a8fd4a: 16 of 16 bench items, 99.81% of
+lines and 99.83% of branches, 27 of 30 mutants caught in the full draw and 20
+of 20 in the control draw. The three survivors are listed in
+``signoff/pending`` with the reason that each cannot be seen at the ports.
 
 Outline
 -------

@@ -171,7 +171,15 @@ crossbar lanes, behind their fine gates at the far end of the tree from the
 clock pad. The reset simulation finds ``scan_out`` unknown, because each
 chain ends on a flop without a reset; every functional output is known.
 
-4. Not run
+4. Recorded figures
+-------------------
+
+``signoff run --only size,placement,power,ir,slack,clocks --record`` on the
+hand-off layout wrote ``runs/signoff.csv`` (setup -0.123 ns, hold -0.103 ns,
+51.36 mW, 76,678 synthesized cells, 1.848 mm2 of standard cells), after
+which ``record`` passes.
+
+5. Not run
 ----------
 
 Hold repair and the slew repair at the SRAM pins need another clock-tree

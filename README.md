@@ -38,7 +38,7 @@ SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
 | DRC, LVS | no marker, match | DRC 0 markers with the density deck, LVS 21 of 21 | signoff-8ch |
 | TopMetal2 spacing (TM2.bR) | none | 0 | TopMetal2 spacing script |
 | instances | about 33,000 planned; synthesized cells at most 1.5 x the specification's 66,000 | 76,678 synthesized cells, 103,088 placed | signoff-8ch `size` |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `make function` |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (three survivors, reasons in `signoff/pending`) | `make function` |
 | RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | `make function` |
 
 ## Building and testing
@@ -87,6 +87,9 @@ Closed:
   (runs/signoff8.rst).
 - Power of the three loads, gated-flop share, chip selects, BIST, scan shift
   and TopMetal2 spacing meet their targets in the project's own scripts.
+- Hand-off views of that layout from `make views`: GDS, abstract LEF, netlist,
+  SDC, and Liberty and SPEF at the slow, typical and fast corners, each
+  corner written in a session of its own.
 - CI (`bash .ci/run`) passed in 11 min 37 s in a fresh clone with an empty
   HOME at commit b077da6, four threads.
 
@@ -107,7 +110,7 @@ Open (each in `signoff/pending` with its figure):
   ends on a flop without a reset.
 - `rtl` fails because synthesis keeps no flop for bit 0 of the wipe-off
   registers, which is always 1.
-- Four mutants survive with the reasons given in `signoff/pending`.
+- Three mutants survive with the reasons given in `signoff/pending`.
 - `make signoff` was not run as one command from a clean checkout: the
   stages ran one by one.
 
