@@ -96,9 +96,10 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 
 - Setup misses by 0.123 ns on one endpoint and hold by up to 0.103 ns on 15
-  scan paths. The ECO stage repaired both, but it wrote its database after
-  an extraction that drops the router's patches, so its layout broke the
-  minimum-area rule; the script is fixed and was not run again.
+  scan paths. The ECO stage cleared the hold misses and left setup at
+  -0.027 ns, but it wrote its database after an extraction that drops the
+  router's patches, so its layout broke the minimum-area rule; the script
+  is fixed and was not run again.
 - Slew at the SRAM input pins that the shared write data and BIST controls
   reach (215 pins at the slow corner) and capacitance on six of their
   drivers.
@@ -111,6 +112,9 @@ Open (each in `signoff/pending` with its figure):
 - `rtl` fails because synthesis keeps no flop for bit 0 of the wipe-off
   registers, which is always 1.
 - Three mutants survive with the reasons given in `signoff/pending`.
+- A stop that takes effect in the cycle of a commit epoch reloads the staged
+  set from the old values, where the interface says it reloads the active
+  set; found by reasoning, with no test yet.
 - `make signoff` was not run as one command from a clean checkout: the
   stages ran one by one.
 
