@@ -42,11 +42,11 @@ FLOW_ROUTE_INPUTS     = $(FLOW_BUILD)/cts/inputs.sha1 \
                         $(addprefix $(FLOW_ROOT)/flow/scripts/, \
                           global_route.tcl detail_route.tcl tm2_keep_out.tcl)
 FLOW_ECO_INPUTS       = $(FLOW_BUILD)/route/inputs.sha1 \
-                        $(addprefix $(FLOW_ROOT)/flow/scripts/, eco.tcl tm2_keep_out.tcl)
+                        $(addprefix $(FLOW_ROOT)/flow/scripts/, eco.tcl tm2_keep_out.tcl cut_resistance.tcl)
 FLOW_FINAL_INPUTS     = $(FLOW_BUILD)/eco/inputs.sha1 \
                         $(FLOW_ROOT)/flow/scripts/fill.py
 FLOW_VIEWS_INPUTS     = $(FLOW_BUILD)/final/inputs.sha1 \
-                        $(FLOW_ROOT)/flow/scripts/views.tcl
+                        $(addprefix $(FLOW_ROOT)/flow/scripts/, views.tcl cut_resistance.tcl)
 
 # Each stage keeps a hash of its inputs' content, chained through the
 # stage before it. The file is rewritten only when the hash changes, so

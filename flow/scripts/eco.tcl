@@ -19,15 +19,44 @@ set report [open $::env(REPORTS_DIR)/eco.txt w]
 # Measurement
 # ------------------------------------------------------------------
 
+source [file join [file dirname [info script]] cut_resistance.tcl]
+
 # One extraction serves both corners, each read by its own read_spef,
 # since a single read leaves the fast corner's hold a few ps off.
 define_process_corner -ext_model_index 0 X
 
+# Extraction rewrites every wire in its own order and drops the
+# router's patch shapes. The detailed router reads such wires back with
+# markers all over the design, so the routed wires are copied first and
+# put back once the figures are taken.
 proc extract_routed {spef} {
+  set block [ord::get_db_block]
+  set copies [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set copies [$net getName] $copy
+  }
+  kit_cut_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
+  }
+  return $copies
+}
+
+proc restore_wires {copies} {
+  set block [ord::get_db_block]
+  dict for {name copy} $copies {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
   }
 }
 
@@ -139,36 +168,153 @@ proc connection_state {} {
   return $state
 }
 
-# Extraction rewrites every wire in its own order and drops the
-# router's patch shapes. The detailed router reads such wires back with
-# markers all over the design, so the routed wires are copied first and
-# put back once the figures are taken.
-set routed_wires [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
-    continue
+# Pins over their slew or capacitance limit, outside the pad cells,
+# whose board-side limits sign-off judges by the port's own entry.
+proc core_electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match u_pad_* $pin]} {
+      incr count
+    }
   }
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  dict set routed_wires [$net getName] $copy
+  return $count
 }
 
-extract_routed $::env(RESULTS_DIR)/5_4_eco_before.spef
+proc reports {label} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_$label.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_$label.txt
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_$label.txt
+}
+
+set copies [extract_routed $::env(RESULTS_DIR)/5_4_eco_before.spef]
 set before [measure before $::env(REPORTS_DIR)/5_route_drc.rpt]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_before.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_before.txt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.txt
-
-dict for {name copy} $routed_wires {
-  set net [$block findNet $name]
-  odb::dbWire_destroy [$net getWire]
-  $copy attach $net
-  $net setWireOrdered 0
-}
+reports before
 
 # ------------------------------------------------------------------
-# Repairs
+# Clock adjustments, on the extracted tree
+# ------------------------------------------------------------------
+
+proc split_by_location {loads span} {
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [split_by_location [lrange $sorted $half end] $span]]
+}
+
+# The driver of a net, found by its output pin, since insert_buffer
+# appends a number to the name that it is given.
+proc net_driver {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc clock_adjustments {} {
+  global block report
+
+  set core_clock_pins [all_registers -clock core_clk -clock_pins]
+  set arrivals [dict create]
+  foreach pin $core_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set arrivals $pin $arrival
+    }
+  }
+  set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  utl::info FLW 953 [format "core_clk: %d register clock pins, mean arrival %.3f ns (slow)" \
+    [dict size $arrivals] $mean_arrival]
+
+  # Port registers on the trunk
+  # The channel and packet enable registers beside the root gates hang on
+  # the trunk, 2.0 ns before the mean arrival of the port registers at the
+  # slow corner, where the specification's port skew allows 1.2 ns from the
+  # mean in the scan modes, in which every scan flop is a port register.
+  # Their only loads are the root gates' enables, which the trunk clocks
+  # 0.8 to 1.0 ns after the pad, a whole period after the launch. Each such
+  # group gets delay cells ahead of its clock pins, up to 0.5 ns before the
+  # mean. Flops only: a lockup latch keeps its place in the tree.
+  set port_skew_lead  0.5
+  set port_skew_limit 1.0
+  set delay_stage     0.65
+  set early_groups [dict create]
+  dict for {pin arrival} $arrivals {
+    if {$arrival >= $mean_arrival - $port_skew_limit} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match *dl?rq* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend early_groups $net [list $pin $arrival]
+  }
+  set port_delay_cells 0
+  dict for {net members} $early_groups {
+    set earliest [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+    set stages [expr {max(1, int(round(($mean_arrival - $port_skew_lead - $earliest) / $delay_stage)))}]
+    set pins [lmap member $members { lindex $member 0 }]
+    set xs {}
+    set ys {}
+    foreach member $members {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $member 0]]]
+      set box [$inst getBBox]
+      lappend xs [ord::dbu_to_microns [$box xMin]]
+      lappend ys [ord::dbu_to_microns [$box yMin]]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+      -location $location -buffer_name clkport -net_name clkport_net
+    set input [get_pins [get_full_name [net_driver [lindex $pins 0]]]/A]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] \
+        -load_pins $input -location $location -buffer_name clkportdelay -net_name clkportdelay_net
+      set input [get_pins [get_full_name [net_driver $input]]/A]
+      incr port_delay_cells
+    }
+    utl::info FLW 954 [format "%d port registers on %s from %.3f ns: %d delay cells and a driver" \
+      [llength $members] $net $earliest $stages]
+  }
+
+  # Slow clock sinks
+  # Some leaf nets of the tree builder reach sinks up to 500 um from their
+  # driver, which the routed wire made 347 ps of slew at the typical
+  # corner against the specification's 150. Sinks over the slow corner's
+  # equivalent get a driver of their own at their centroid, in groups
+  # within 100 um, as the clock tree step splits its nets.
+  set sink_slew_limit 0.19
+  set sink_span       100.0
+  set slow_sinks [dict create]
+  foreach pin $core_clock_pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $sink_slew_limit} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] \
+      [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $pin]
+  }
+  set sink_drivers 0
+  dict for {net loads} $slow_sinks {
+    foreach group [split_by_location $loads $sink_span] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lmap load $group { lindex $load 2 }] \
+        -location [list $x $y] -buffer_name clksink -net_name clksink_net
+      incr sink_drivers
+    }
+  }
+  utl::info FLW 955 "[dict size $slow_sinks] clock nets with sinks over $sink_slew_limit ns: $sink_drivers drivers"
+  puts $report "clock: $port_delay_cells port register delay cells on [dict size $early_groups] nets, $sink_drivers sink drivers on [dict size $slow_sinks] nets"
+}
+
+restore_wires $copies
+
+# ------------------------------------------------------------------
+# Repair rounds
 # ------------------------------------------------------------------
 
 # Forwarded clock balance cells stay as the clock tree step set them.
@@ -178,9 +324,6 @@ foreach port {host_rx_ready host_tx_valid host_tx_data_0 host_tx_data_1 host_tx_
   set net [get_nets -of_objects [get_pins u_pad_$port/c2p]]
   set_dont_touch [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
-
-set placed_before    [placement_state]
-set connected_before [connection_state]
 
 # Routing layers as in the routing stage. The routed wires block their
 # own tracks in the incremental global route, so the routing stage's
@@ -196,108 +339,12 @@ source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] tm2_keep_out.tcl]
 tm2_keep_out add
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 
-global_route -start_incremental
-
-repair_design -verbose
-repair_timing_helper
-
-# Hold misses left by repair_timing (RSZ-0064) get a delay cell at the
-# endpoint, where setup has room for it. find_timing_paths with
-# get_property crashed here, so the endpoints are read by pin.
-set hold_cell sg13g2_dlygate4sd3_1
-set hold_buffers 0
-set endpoints [concat [all_registers -data_pins] \
-  [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]]
-foreach pin $endpoints {
-  set hold  [get_property $pin slack_min]
-  set setup [get_property $pin slack_max]
-  if {![string is double -strict $hold] || $hold >= 0.0 || $setup < 1.0} {
-    continue
-  }
-  incr hold_buffers
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-    -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-}
-utl::info FLW 945 "$hold_buffers delay cells at hold endpoints"
-
-# Cells that kept their master and place are locked, so that only new
-# and resized cells move in legalization.
-set changed_cells {}
-set locked {}
-set cells_after 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
-    continue
-  }
-  incr cells_after
-  set name [$inst getName]
-  if {![dict exists $placed_before $name]} {
-    lappend changed_cells $name
-  } elseif {[lindex [dict get $placed_before $name] 2] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set new_cells 0
-foreach name $changed_cells {
-  if {![dict exists $placed_before $name]} {
-    incr new_cells
-  }
-}
-set removed_cells [expr {[dict size $placed_before] + $new_cells - $cells_after}]
-
-remove_fillers
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Wires of every net whose pins changed or moved are taken out, so
-# that the detailed router connects them afresh. Every other wire stays
-# and the router keeps it in its first passes.
-set placed_after [placement_state]
-set moved_cells {}
-dict for {name place} $placed_after {
-  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $place} {
-    lappend moved_cells $name
-  }
-}
-set rewired {}
-dict for {name pins} [connection_state] {
-  if {![dict exists $connected_before $name] || [dict get $connected_before $name] ne $pins} {
-    dict set rewired $name 1
-  }
-}
-foreach name $moved_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rewired [$net getName] 1
-    }
-  }
-}
-
-set destroyed 0
-foreach name [dict keys $rewired] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-set line [format "changes: %d new or resized cells, %d removed, %d moved, %d nets rewired, %d wires removed" \
-  [llength $changed_cells] $removed_cells [llength $moved_cells] [dict size $rewired] $destroyed]
-puts $report $line
-utl::info FLW 941 $line
-
-global_route -end_incremental -verbose
-
-# ------------------------------------------------------------------
-# Detailed routing
-# ------------------------------------------------------------------
+# Margins: repair_design leaves room for the detours of the new wires
+# (bank 5's read capture outputs came back at 417 fF against 300 after
+# the first ECO route), and setup keeps a little over its target.
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN)  0.08
+set electrical_margin 20
 
 set drc_file $::env(REPORTS_DIR)/eco_drc.rpt
 set route_args [list -output_drc $drc_file -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
@@ -334,12 +381,156 @@ proc route_with_access_retry {route_args} {
   utl::error FLW 947 "Detailed route stopped on pin access four times"
 }
 
-route_with_access_retry $route_args
+# One round: repair on the extracted parasitics, legalize the new and
+# resized cells only, take out the wires of every net whose pins
+# changed or moved, and route those nets again. In the first round the
+# clock nets with a non-default rule are routed afresh as well: where
+# the detailed router repaired such a net in place, it left 92 trunk
+# nets open, with a segment missing behind a single-point path.
+proc eco_round {round placed_before connected_before} {
+  global block report route_args electrical_margin
 
-# Rerouted nets can break the antenna rules again
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+  repair_timing_helper
+
+  # Hold misses left by repair_timing (RSZ-0064) get a delay cell at the
+  # endpoint, where setup has room for it. find_timing_paths with
+  # get_property crashed here, so the endpoints are read by pin.
+  set hold_cell sg13g2_dlygate4sd3_1
+  set hold_buffers 0
+  set endpoints [concat [all_registers -data_pins] \
+    [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]]
+  foreach pin $endpoints {
+    set hold  [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || $hold >= 0.0 || $setup < 1.0} {
+      continue
+    }
+    incr hold_buffers
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -buffer_name eco_hold_${round}_$hold_buffers -net_name eco_hold_net_${round}_$hold_buffers
+  }
+  utl::info FLW 945 "Round $round: $hold_buffers delay cells at hold endpoints"
+
+  # Cells that kept their master and place are locked, so that only new
+  # and resized cells move in legalization.
+  set changed_cells {}
+  set locked {}
+  set cells_after 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    incr cells_after
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} {
+      lappend changed_cells $name
+    } elseif {[lindex [dict get $placed_before $name] 2] ne [[$inst getMaster] getName]} {
+      lappend changed_cells $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set new_cells 0
+  foreach name $changed_cells {
+    if {![dict exists $placed_before $name]} {
+      incr new_cells
+    }
+  }
+  set removed_cells [expr {[dict size $placed_before] + $new_cells - $cells_after}]
+
+  remove_fillers
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Wires of every net whose pins changed or moved are taken out, so
+  # that the detailed router connects them afresh. Every other wire
+  # stays and the router keeps it in its first passes.
+  set placed_after [placement_state]
+  set moved_cells {}
+  dict for {name place} $placed_after {
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $place} {
+      lappend moved_cells $name
+    }
+  }
+  set rewired {}
+  dict for {name pins} [connection_state] {
+    if {![dict exists $connected_before $name] || [dict get $connected_before $name] ne $pins} {
+      dict set rewired $name 1
+    }
+  }
+  foreach name $moved_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rewired [$net getName] 1
+      }
+    }
+  }
+  set rule_nets 0
+  if {$round == 1} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set rewired [$net getName] 1
+        incr rule_nets
+      }
+    }
+  }
+
+  set destroyed 0
+  foreach name [dict keys $rewired] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  set line [format "round %d changes: %d new or resized cells, %d removed, %d moved, %d nets rewired (%d with a clock rule), %d wires removed" \
+    $round [llength $changed_cells] $removed_cells [llength $moved_cells] [dict size $rewired] $rule_nets $destroyed]
+  puts $report $line
+  utl::info FLW 941 $line
+
+  global_route -end_incremental -verbose
+
   route_with_access_retry $route_args
+
+  # Rerouted nets can break the antenna rules again
+  for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas
+    route_with_access_retry $route_args
+  }
+}
+
+# Round one, then a second round on the extraction of the first where
+# timing or the electrical limits still miss.
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+  set placed_before    [placement_state]
+  set connected_before [connection_state]
+  global_route -start_incremental
+  if {$round == 1} {
+    clock_adjustments
+  }
+  eco_round $round $placed_before $connected_before
+  set copies [extract_routed $::env(RESULTS_DIR)/5_4_eco_round$round.spef]
+  set after [measure round$round $drc_file]
+  reports round$round
+  restore_wires $copies
+  set misses [core_electrical_misses]
+  set timing_met 1
+  foreach corner $::env(CORNERS) {
+    if {[dict get $after setup_$corner] < 0.0 || [dict get $after hold_$corner] < 0.0} {
+      set timing_met 0
+    }
+  }
+  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins over their slew or capacitance limit"
+  if {$timing_met && $misses == 0} {
+    break
+  }
 }
 tm2_keep_out remove
 
@@ -372,13 +563,42 @@ check_placement
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_def $::env(RESULTS_DIR)/5_4_eco.def
 
-extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef
+# A path of a single point, with no segment or via, is where the router
+# lost a wire of a non-default-rule net in the release run (92 trunk
+# nets open). Such paths are counted in the written DEF.
+proc point_paths {def} {
+  set stream [open $def]
+  set count 0
+  set nets {}
+  set net ""
+  set in_nets 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} continue
+    if {[regexp {^END NETS} $line]} break
+    regexp {^\s*- (\S+)} $line -> net
+    if {[regexp {^\s*(NEW|\+ ROUTED)\s+\S+(\s+TAPER)?\s+\(\s*-?\d+\s+-?\d+(\s+-?\d+)?\s*\)\s*;?\s*$} $line]} {
+      incr count
+      dict set nets $net 1
+    }
+  }
+  close $stream
+  return [list $count [dict size $nets]]
+}
+lassign [point_paths $::env(RESULTS_DIR)/5_4_eco.def] point_count point_nets
+puts $report "single-point paths: $point_count on $point_nets nets"
+
+set copies [extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef]
 set after [measure after $drc_file]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_after.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_after.txt
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.txt
+reports after
 close $report
 
+if {$point_count > 0} {
+  utl::error FLW 949 "$point_count single-point wire paths on $point_nets nets after the ECO"
+}
 if {[dict get $after supplies] > 0} {
   utl::error FLW 942 "[dict get $after supplies] supply pins on no net after the ECO"
 }

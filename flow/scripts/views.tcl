@@ -36,6 +36,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Parasitics
 # The kit's extraction rules hold a single process corner, so every
 # corner's SPEF carries the same RC.
+# The vias take the kit's resistance back from the estimate's.
+source [file join [file dirname [info script]] cut_resistance.tcl]
+kit_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $dir/sundowner_$corner.spef
