@@ -22,7 +22,8 @@ set report [open $::env(REPORTS_DIR)/eco.txt w]
 source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # One extraction serves both corners, each read by its own read_spef,
-# since a single read leaves the fast corner's hold a few ps off.
+# since a single read leaves the fast corner's hold a few ps off, from
+# a copy scaled to the corner's RC.
 define_process_corner -ext_model_index 0 X
 
 # Extraction rewrites every wire in its own order and drops the
@@ -45,7 +46,7 @@ proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [rc_corner_spef $spef $corner]
   }
   return $copies
 }

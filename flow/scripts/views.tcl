@@ -34,14 +34,17 @@ read_sdc $dir/sundowner_timing_model.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
-# The kit's extraction rules hold a single process corner, so every
-# corner's SPEF carries the same RC.
-# The vias take the kit's resistance back from the estimate's.
+# The kit's extraction rules hold a single, nominal process corner.
+# The slow corner's SPEF carries maximum RC and the fast corner's
+# minimum RC, by their capacitance unit, as sign-off times them, and
+# the vias take the kit's resistance back from the estimate's.
 source [file join [file dirname [info script]] cut_resistance.tcl]
 kit_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $dir/sundowner_$corner.spef
+write_spef $dir/sundowner_${corner}_nominal.spef
+file rename -force [rc_corner_spef $dir/sundowner_${corner}_nominal.spef $corner] $dir/sundowner_$corner.spef
+file delete $dir/sundowner_${corner}_nominal.spef
 read_spef $dir/sundowner_$corner.spef
 
 # Timing model
