@@ -384,10 +384,10 @@ proc route_with_access_retry {route_args} {
 
 # One round: repair on the extracted parasitics, legalize the new and
 # resized cells only, take out the wires of every net whose pins
-# changed or moved, and route those nets again. In the first round the
-# clock nets with a non-default rule are routed afresh as well: where
-# the detailed router repaired such a net in place, it left 92 trunk
-# nets open, with a segment missing behind a single-point path.
+# changed or moved, and route those nets again. The clock nets with a
+# non-default rule are routed afresh in every round: where the detailed
+# router repaired such a net in place, it left 92 trunk nets open, with
+# a segment missing behind a single-point path.
 proc eco_round {round placed_before connected_before} {
   global block report route_args electrical_margin
 
@@ -473,12 +473,10 @@ proc eco_round {round placed_before connected_before} {
     }
   }
   set rule_nets 0
-  if {$round == 1} {
-    foreach net [$block getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        dict set rewired [$net getName] 1
-        incr rule_nets
-      }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rewired [$net getName] 1
+      incr rule_nets
     }
   }
 
