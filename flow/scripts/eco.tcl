@@ -497,9 +497,12 @@ proc eco_round {round placed_before connected_before} {
 
   route_with_access_retry $route_args
 
-  # Rerouted nets can break the antenna rules again
-  for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
-    repair_antennas
+  # Rerouted nets can break the antenna rules again. In the first run
+  # of these rounds each repair and route left a few new nets over the
+  # rule (16, 3, then 1), at 10 to 15 minutes a pass, so the diodes are
+  # placed with a margin of 20% on the ratio.
+  for {set pass 0} {$pass < 5 && [check_antennas] > 0} {incr pass} {
+    repair_antennas -ratio_margin 20
     route_with_access_retry $route_args
   }
 }
@@ -526,8 +529,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set timing_met 0
     }
   }
-  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins over their slew or capacitance limit"
-  if {$timing_met && $misses == 0} {
+  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins over their slew or capacitance limit, [dict get $after antennas] antenna nets"
+  if {$timing_met && $misses == 0 && [dict get $after antennas] == 0} {
     break
   }
 }
