@@ -104,10 +104,11 @@ $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha1 $(FLOW_BUILD)/place/pla
 	$(FLOW_ORFS) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
-# Routing runs on eight threads whatever the caller sets, and the
-# detailed route starts only from a global route without overflow,
-# which the global router itself refuses to write.
-$(FLOW_BUILD)/route/grouted.odb $(FLOW_BUILD)/route/routed.odb: private override FLOW_THREADS = 8
+# Routing and the ECO, whose detailed routes take most of their time,
+# run on eight threads whatever the caller sets, and the detailed route
+# starts only from a global route without overflow, which the global
+# router itself refuses to write.
+$(FLOW_BUILD)/route/grouted.odb $(FLOW_BUILD)/route/routed.odb $(FLOW_BUILD)/eco/eco.odb: private override FLOW_THREADS = 8
 
 $(FLOW_BUILD)/route/grouted.odb: $(FLOW_BUILD)/route/inputs.sha1 $(FLOW_BUILD)/cts/cts.odb
 	$(FLOW_ORFS) do-5_1_grt
