@@ -142,3 +142,65 @@ repairs on the extraction of the first, and runs only where the first left
 a setup or hold miss at either corner or a core pin over its slew or
 capacitance limit. The pads' own slew and capacitance limits are left to
 sign-off's port entries.
+
+8. The changed ECO on two routed databases
+------------------------------------------
+
+The changed stage ran on two routed databases: the release run's (commit
+01a3ee5, in its own build folder, ECO at commit 1952c11 on four threads),
+and that of a fresh run from an empty build folder (routing stage at commit
+e0099c9, ECO at commit 8d3d8fc on eight threads). The stage's own figures,
+flow SDC with the RC corners (``eco.txt``):
+
+.. code-block:: text
+
+   release run's route, ECO at 1952c11
+   before  slow  setup wns  -0.505 tns   -2.890  hold wns  -0.033 tns   -0.049
+   before  fast  setup wns   2.997 tns    0.000  hold wns  -0.428 tns   -7.339
+   clock: 9 port register delay cells on 3 nets, 3 sink drivers on 2 nets
+   round 1 changes: 699 new or resized cells, 0 removed, 699 moved, 2967 nets rewired (1549 with a clock rule), 2306 wires removed
+   round1  slow  setup wns   0.028 tns    0.000  hold wns   0.223 tns    0.000
+   round1  fast  setup wns   2.941 tns    0.000  hold wns   0.033 tns    0.000
+   round1  slew 10 cap 16 fanout 41  antenna nets 0  router markers 0
+   round 2 changes: 72 new or resized cells, 0 removed, 72 moved, 1688 nets rewired (1549 with a clock rule), 1617 wires removed
+   round2  slow  setup wns   0.169 tns    0.000  hold wns   0.232 tns    0.000
+   round2  fast  setup wns   2.937 tns    0.000  hold wns   0.035 tns    0.000
+   single-point paths: 0 on 0 nets
+   after   slew 10 cap 16 fanout 37  antenna nets 0  router markers 0  open supply pins 0
+
+   fresh run's route, ECO at 8d3d8fc
+   before  slow  setup wns  -0.749 tns   -2.178  hold wns  -0.136 tns   -0.377
+   before  fast  setup wns   2.979 tns    0.000  hold wns  -0.456 tns  -13.462
+   clock: 9 port register delay cells on 3 nets, 1 sink drivers on 1 nets
+   round 1 changes: 617 new or resized cells, 0 removed, 617 moved, 2787 nets rewired (1549 with a clock rule), 2198 wires removed
+   round1  slow  setup wns   0.022 tns    0.000  hold wns   0.198 tns    0.000
+   round1  fast  setup wns   2.939 tns    0.000  hold wns   0.022 tns    0.000
+   round1  slew 10 cap 14 fanout 41  antenna nets 0  router markers 0
+   round 2 changes: 80 new or resized cells, 0 removed, 80 moved, 1709 nets rewired (1549 with a clock rule), 1630 wires removed
+   round2  slow  setup wns   0.104 tns    0.000  hold wns   0.218 tns    0.000
+   round2  fast  setup wns   2.933 tns    0.000  hold wns   0.044 tns    0.000
+
+The ten slew and ten capacitance misses in every line are the output pads'
+board-side pins, which sign-off judges by the ports' own entries. The
+release run's route needed three antenna passes in round one (16, 3 and 1
+nets), each 10 to 15 minutes; the stage now places diodes with a margin of
+20% and allows five passes a round.
+
+Both rounds left core capacitance misses at the slow corner (maximum RC),
+which ``repair_design`` did not clear with its 20% margin. On the release
+run's route, six remain (the ECO's own report):
+
+.. code-block:: text
+
+   bank[7] u_sram/u_macro/A_DOUT[8]      0.06    0.11   -0.05 (VIOLATED)
+   bank[4] men_q$_DFF_P_/Q               0.30    0.32   -0.02 (VIOLATED)
+   bank[7] place40037/X                  0.30    0.32   -0.02 (VIOLATED)
+   bank[7] u_sram/u_macro/A_DOUT[56]     0.06    0.07   -0.01 (VIOLATED)
+   bank[8] u_sram/u_macro/A_DOUT[51]     0.06    0.07   -0.00 (VIOLATED)
+   place38245/X                          0.30    0.30   -0.00 (VIOLATED)
+
+The SRAM output A_DOUT[8] of bank 7 drives one buffer that
+``repair_design`` placed 100 um away over 181 um of wire among the SRAM pin
+rows; ``place40037`` drives eight read capture scan enables over 612 um.
+A buffer at each such driver pin, inside the ECO, is the next step; it was
+not tried.
