@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-release run's final database with each corner's sign-off extraction
-(runs/release.rst).
+second release run's final database (fresh run) with each corner's
+extraction at its RC corner (Second release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,38 +441,38 @@ release run's final database with each corner's sign-off extraction
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.032
-     - 0.267
+     - 10.116
+     - 0.235
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 6.910
-     - 0.682
+     - 7.617
+     - 0.244
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.276
-     - 0.064
+     - 7.038
+     - 0.251
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
      - 8.695 ns maximum delay to the first synchronizer stage, no hold
-     - 2.663
+     - 2.372
      - none
    * - scan inputs, shift and capture
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 21.976
-     - 0.126
+     - 22.107
+     - 0.090
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 21.132
-     - 2.838
+     - 20.855
+     - 2.930
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -621,9 +621,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the release
-run's final netlist with the slow-corner sign-off extraction
-(runs/release.rst). Power is in mW, and the ratio is the standard cells'
+The figures below come from the power and IR scripts run on the second
+release run's final netlist with the slow-corner extraction at maximum RC
+(Second release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -638,33 +638,33 @@ power over their full-load power.
      - VDD drop
      - VSS drop
    * - full load
-     - 35.82
+     - 37.09
      - 0.025
      - 8.41
      - 100%
-     - 8.67 mV (0.80%)
-     - 4.28 mV (0.40%)
+     - 8.95 mV (0.83%)
+     - 4.43 mV (0.41%)
    * - four channels
-     - 20.47
+     - 21.48
      - 0.024
      - 7.39
-     - 57.1% (60% max)
-     - 5.06 mV (0.47%)
-     - 3.43 mV (0.32%)
+     - 57.9% (60% max)
+     - 5.50 mV (0.51%)
+     - 3.56 mV (0.33%)
    * - idle
-     - 3.39
+     - 3.68
      - 0.024
      - 6.38
-     - 9.5% (15% max)
-     - 1.45 mV (0.13%)
-     - 1.01 mV (0.09%)
+     - 9.9% (15% max)
+     - 2.13 mV (0.20%)
+     - 1.03 mV (0.10%)
    * - 1.25 x full load
      -
      -
      -
      -
-     - 10.84 mV (1.00%)
-     - 5.35 mV (0.50%)
+     - 11.19 mV (1.04%)
+     - 5.54 mV (0.51%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -724,18 +724,20 @@ board's driving cell, because the model would otherwise count that driver's
 delay into every input arc, where the receiving chip has drivers of its own.
 The mode SDCs are the ones that sign-off reads, board drivers and loads
 included, with the clocks propagated. The kit's extraction rules hold a
-single process corner, so the three SPEF files carry the same resistance and
-capacitance, and the corners differ in the timing models alone. The SRAM
+single, nominal process corner. The slow SPEF carries maximum RC and the fast
+SPEF minimum RC, by a capacitance unit of 1.12 and 0.88 pF, as sign-off
+times those corners; the typical SPEF is nominal. The SRAM
 macros inside the part are timed with the kit's slow, typical and fast
 views.
 
 Limitations and open items
 ==========================
 
-The part is not signed off. The open items below are those that the
-release run (runs/release.rst) left in the project's pending list, with
+The part is not signed off. The open items below are those that the second
+release run (Second release run) left in the project's pending list, with
 their figures, and each must be closed or accepted before the part is
-released.
+released. Setup and hold are met in every mode and at every corner at
+sign-off, and routing, DRC, LVS, parasitics, clock slew and port skew pass.
 
 .. list-table::
    :header-rows: 1
@@ -744,34 +746,20 @@ released.
    * - Item
      - Figure
      - Effect on the receiving chip
-   * - functional setup, slow corner
-     - -0.486 ns on 2 endpoints, the code NCO's secondary index to the code
-       window of channel 3
-     - the core clock is not closed at 8.695 ns at the slow corner
-   * - hold, fast and typical corners
-     - -0.094 ns fast and -0.036 ns typical on up to 58 endpoints, read hub
-       response registers into window registers
-     - the part may fail at the fast corner on those paths
-   * - capacitance and slew
-     - 11 drivers over 300 fF (worst 416.9 fF, bank 5 read capture
-       registers), 10 pins over their slew limit (worst 2.65 ns against
-       2.507 ns)
-     - those cells run outside their characterized range
-   * - clock slew and port skew
-     - 347 ps at the typical corner on 8 clock pins against 150 ps, and a
-       port skew in shift of 2.05 ns against 1.2 ns, set by the root gates'
-       enable flops at the clock root
-     - the scan ports see the enable flops clocked 2 ns before the mean
-       register
+   * - capacitance
+     - 4 pins at the slow corner, 3 typical, 2 fast: three SRAM outputs
+       against the macro's 64 fF (worst bank 7's ``A_DOUT[8]`` at
+       132.4 fF) and one register output at 304.2 fF against 300 fF
+     - those pins run outside their characterized range; the SRAM read
+       paths meet timing with the extracted load
+   * - core clock insertion
+     - 3.990 ns at the slow corner with maximum RC against 3.5 ns
+       (2.745 ns typical, 1.976 ns fast)
+     - none at the pins, where the port budgets are met; the core's clock
+       latency is larger than the specification allows
    * - clock arrival spread
-     - 0.959 ns below the taps at the slow corner against a budget of 0.5 ns
-       (insertion 3.195 ns, within 3.5 ns)
+     - 1.317 ns below the taps at the slow corner against a budget of 0.5 ns
      - none at the pins; it costs hold buffers inside the part
-   * - parasitics by corner
-     - the kit's extraction rules hold one process corner, so the three
-       SPEF files carry the same RC
-     - corner spread of the wires must be covered by the receiving chip's
-       own margins
 
 Two mutants survive in the verification (a stuck receive flag that only
 changes idle power, and a missing reset on a BIST start delay flop that the

@@ -266,3 +266,12 @@ folder of the copy holds no earlier stages. The ECO database went through no
 GDS, DRC, LVS or sign-off run. The DRT-1231 retry and the delay cells were not
 exercised. The design is the previous layout, so the figures only show that
 the stage works.
+
+8. After the first release run
+------------------------------
+
+The stage's in-place repair of the clock trunk rule's nets left 92 of them
+open in the first release run. The stage now routes every net with a
+non-default rule afresh in each round, times at sign-off's RC corners, adds
+clock adjustments and repairs in up to two rounds (Causes of the release
+run's routing, parasitics and slack misses).

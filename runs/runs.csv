@@ -24,3 +24,7 @@ grt-tree,2dce794,global route,8,,-0.421,-1.957,-0.051,0,,,,layer adjustments 0.5
 release-route,3474a65,detailed route,8,,-0.276,-0.442,-0.405,0,0,,,ECO's before figures (flow SDC extracted); 98 min with two antenna rounds
 release-eco,01a3ee5,ECO,8,,0.082,0.0,-0.106,0,0,,,644 cells added or resized; 1278 nets rewired; three antenna rounds
 release-signoff,01a3ee5,final,8,,-0.486,,-0.094,0,224,,52.09,sign-off extraction; FAIL slack electrical clocks routing (92 open trunk-rule clock nets); insertion 3.195 ns slow; power 35.82 mW std cells
+eco-rc-release-route,1952c11,ECO,8,,0.169,0.0,0.035,0,0,,,release run's route; RC corners; trunk-rule nets routed afresh; two rounds; 0 single-point paths; 6 core capacitance misses left
+eco-rc-release-route-signoff,1952c11,final,8,,0.169,0.0,0.035,0,0,,,sign-off passes every group but electrical (4 capacitance pins open); failed only on stale pending rows; insertion 3.757 ns slow (own script)
+release2-route,e0099c9,detailed route,8,,-0.749,-2.178,-0.456,0,0,,,fresh clone and empty build folder; ECO's before figures with RC corners; 1 h 40 min on eight threads
+release2-eco,8d3d8fc,ECO,8,,0.104,0.0,0.044,0,0,,,two rounds on eight threads in 1 h 17 min; 9 port register delay cells; 1 slow-sink clock driver; 4 core capacitance misses left

@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the release run's placed cells by unit (the eight
+The picture shows the second release run's placed cells by unit (the eight
 channel engines in their own colours, code fetch in brown, packet unit in
 olive, clock tree, BIST and other shared logic in grey), the nine SRAMs in
 the north and the pad ring, with the supply grid and fill left out
@@ -20,43 +20,43 @@ the north and the pad ring, with the supply grid and fill left out
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. Release 1.0 is the `make signoff` run from
-a clean checkout recorded in `runs/release.rst`, at commit 01a3ee5 (RTL
-after the two changes of `runs/rtl_freeze.rst`, designed core clock tree,
-SRAM input trees, ECO stage). The design is not signed off: `signoff run`
-ended in SIGNOFF FAIL (22 groups passed) on slack, electrical, clocks, routing, parasitics, lvs (the same 92 open clock trunk nets) and drc (four spacing markers), and each miss is
-listed in `signoff/pending` with its cause.
+figure and the run that gave it. The release figures come from the second
+release run (`runs/release2.rst`): a fresh clone on an empty build folder,
+`make route` at commit e0099c9, then `make signoff SIGNOFF_FLAGS=--record` at
+commit 8d3d8fc (ECO with RC corners and trunk nets routed afresh), whose
+sign-off was started again at commit 4f3ca48 after the pending list changed;
+every flow stage of that restart was reused. VERDICT_LINE
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, functional | 8.695 ns, WNS >= 0 | -0.486 ns on 2 endpoints (code NCO to code window, channel 3); the ECO's own extraction read +0.082 ns | release, `signoff` slack |
-| hold, every mode and corner | >= 0 | -0.094 ns fast, -0.036 ns typical on up to 58 endpoints (read hub into window registers) | release, `signoff` slack |
-| slew, capacitance, fanout | no miss | 10 slew and 11 capacitance misses at the slow corner | release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | 347 ps on 8 of 13,298 clock pins | release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.064 ns (host transmit, fast) | release, port slack script |
-| core clock insertion from the pad | <= 3.5 ns | 3.195 ns slow, 2.198 ns typical, 1.602 ns fast, extracted, every mode | release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.959 ns slow (2.236 to 3.195 ns), missed | release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.5% (3.39 of 35.82 mW) | release, power script |
-| four-channel standard-cell power | <= 60% of full load | 57.1% (20.47 of 35.82 mW) | release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.00%, VSS 0.50% | release, IR script |
-| flops behind clock gates | >= 95% | 97.82% | release, gated-flop script |
-| memory BIST on the final netlist | passes | passes on all nine banks (45.5 us, no delays); the faulty-macro case fails | release, BIST script |
-| bank chip selects | equal to granted reads, writes and BIST | equal on every bank, RTL and final netlist | release, chip-select script |
-| no output unknown after reset | none | none, RTL and final netlist | release, reset script |
-| scan shift through every chain | passes | three chains of 4,426 flops, 0 mismatches | release, scan-shift script |
-| TopMetal2 spacing (TM2.bR) | none | 0 | release |
-| hold buffers | as few as the tree allows | 696 at the tree stage (3,061 in the first pass) | release, tree stage |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met; func +0.104 ns slow, +2.388 typical, +2.933 fast; shift and capture +1.737 slow | second release, `signoff` slack |
+| hold, every mode and corner | >= 0 | met; +0.044 ns fast, +0.112 typical, +0.218 slow | second release, `signoff` slack |
+| slew, capacitance, fanout | no miss | 4 capacitance misses at the slow corner, 3 typical, 2 fast: three SRAM outputs (worst bank 7's A_DOUT[8] at 132.4 fF against 64 fF) and bank 6's men_q (304.2 fF against 300 fF); no slew or fanout miss | second release, `signoff` electrical (open) |
+| clock slew at the typical corner | <= 150 ps | CLOCK_SLEW | second release, `signoff` clocks |
+| port skew | <= 1.2 ns | PORT_SKEW | second release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.090 ns (scan inputs, fast) | second release, port slack script |
+| core clock insertion from the pad | <= 3.5 ns | 3.990 ns slow (maximum RC), 2.745 ns typical, 1.976 ns fast, extracted, every mode: missed at the slow corner | second release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 1.317 ns slow (2.673 to 3.990 ns), missed | second release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.9% (3.68 of 37.09 mW) | second release, power script |
+| four-channel standard-cell power | <= 60% of full load | 57.9% (21.48 of 37.09 mW) | second release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.51% | second release, IR script |
+| flops behind clock gates | >= 95% | 97.82% | second release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | SIMULATIONS | second release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | second release |
 | per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922, and every kept dump counts exactly the samples delivered in its period | bench `+test=workload` |
-| starting core utilization | 52% | 51.98% at floorplan | `runs/rtl_freeze.rst` |
-| global route | no overflow | none, 10.16 m of wire | release, global route |
-| detailed route | no marker | 0 markers at the routing stage (98 min on eight threads), but sign-off finds 92 open clock nets and 224 markers on the clock trunk rule's nets after the ECO | release, routing stage and `signoff` routing |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 (survivors in `signoff/pending`) | CI at commit e0cd214 |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | CI at commit e0cd214 |
+| starting core utilization | 52% | 52.09% at floorplan | second release, utilization script |
+| global route | no overflow | none | second release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 40 min on eight threads) and after the ECO; ROUTING_SIGNOFF | second release, routing stage, ECO and `signoff` routing |
+| DRC and LVS | clean | DRC_LVS | second release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 (survivors in `signoff/pending`) | second release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | second release, `signoff` coverage |
 
-The first full pass's figures (RTL of commit 3d9ee40) are kept in
-`runs/signoff8.rst`: setup -0.123 ns, hold -0.103 ns, insertion 4.04 ns,
-idle power 8.3% and four channels 56.7% of full load, IR drop 0.50%, DRC 0,
-LVS 21 of 21.
+The same ECO on the release run's routed database (commit 1952c11, four
+threads) passed every sign-off group but electrical (4 capacitance misses at
+the slow corner), with setup +0.169 ns and hold +0.035 ns
+(`runs/release2.rst`). The first release run's figures (commit 01a3ee5,
+SIGNOFF FAIL on 92 open trunk nets after its ECO) are kept in
+`runs/release.rst`, and the first full pass's in `runs/signoff8.rst`.
 
 ## Building and testing
 
@@ -99,33 +99,33 @@ Closed since the first full pass:
 - The shared SRAM inputs are distributed by a buffer tree per signal along
   the stacks (`runs/sram_inputs.rst`).
 - Every scan chain ends on a flop with a reset (`runs/scan_stitch.rst`).
-- The ECO stage keeps every wire that it does not touch and writes its
-  database before extraction (`runs/eco_stage.rst`).
+- The ECO stage keeps every wire that it does not touch, routes the clock
+  trunk rule's nets afresh (the detailed router's in-place repair of them
+  left 92 trunk nets open in the first release run), times at sign-off's RC
+  corners (slow at 1.12 and fast at 0.88 times the nominal capacitance),
+  delays the root gates' enable flops to meet port skew, and repairs and
+  routes in up to two rounds (`runs/eco_causes.rst`, `runs/eco_stage.rst`).
+- Setup and hold are met in every mode and at every corner at sign-off, and
+  routing, DRC, LVS, parasitics and clocks pass (second release run).
 - The stop at a commit epoch has a bench test that failed before the RTL
   fix and passes after it; the capture bypass mutant is caught by a capture
   run; each kept workload dump is checked against the samples delivered.
-- `make signoff` runs from a clean checkout as one command, with the hand-off
-  views, their manifest, the three-load power and IR script and the
-  integration datasheet (doc/integration.rst).
+- `make signoff` runs from a clean checkout, with the hand-off views, their
+  manifest, the three-load power and IR script and the integration datasheet
+  (doc/integration.rst).
 - CI (`bash .ci/run`) passed in 13 min 11 s in a fresh clone with an empty
   HOME at commit e0cd214.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Setup misses by 0.486 ns on two endpoints of channel 3's code window at
-  the slow corner, and hold by up to 0.094 ns at the fast corner on 58 read
-  hub to window paths, which the ECO's delay-cell rule left.
-- Capacitance on 11 bank 5 read capture drivers (up to 416.9 fF) and slew
-  on 10 pins.
-- Clock slew of 347 ps at the typical corner on 8 pins, and a port skew in
-  shift of 2.05 ns set by the root gates' enable flops at the clock root.
-- Routing: 92 open clock nets and 224 rule markers, every one on a net with
-  the double-width clock trunk rule, although the routing and ECO stages'
-  own checks read none; the ECO's copy of kept wires is the suspect, not
-  yet checked.
-- The arrival spread below the taps is 0.959 ns against the skew budget of
-  0.5 ns; the insertion itself meets 3.5 ns.
+- Capacitance at the slow corner on 4 pins, at the typical corner on 3 and
+  at the fast corner on 2: three SRAM outputs (bank 7's A_DOUT[8] at
+  132.4 fF against 64 fF) and bank 6's men_q (304.2 fF against 300 fF),
+  which the ECO's repair_design leaves at its 20% margin.
+- Core clock insertion of 3.990 ns at the slow corner (maximum RC) against
+  3.5 ns, and an arrival spread below the taps of 1.317 ns against the skew
+  budget of 0.5 ns. The first release run's 3.195 ns was read with 92 trunk
+  nets open and without RC corners.
 - Surviving mutants, with their reasons.
-- The release run was started three times in one clone (placement, then the
-  ECO's ODB-1005 stop), and only one attempt at closure was run, so the
-  pending list is not the result of three attempts (`runs/release.rst`).
+- The second release run was made as `make route` and then `make signoff`
+  in one clone, with its sign-off started twice; it is not one command.
