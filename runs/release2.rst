@@ -196,3 +196,14 @@ stops at the spread's failure before it judges the insertion, which is
 The port slack script (``make port-slack``) on the final database met every
 interface; the worst hold is +0.090 ns at the scan inputs (fast corner), the
 worst setup +2.372 ns at the resets (slow corner).
+
+The netlist simulations of the second start (Verilator with the kit's cell
+models, no delays, no SDF) passed on the final netlist:
+
+.. code-block:: text
+
+   RESET PASS         RTL and netlist: samples 2111 unknown 0
+   CHIP_SELECT PASS   RTL and netlist; banks 0 to 8: 47, 46, 45, 44, 43, 42, 41, 42 and 11 selects,
+                      each equal to its reads plus writes; 5,120 BIST accesses each, stray 0
+   BIST PASS          RESULT bist_fail 0000 time_us 45.5 channels 8
+   SCAN PASS          three chains of 4,426 flops, 0 mismatches

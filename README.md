@@ -25,15 +25,15 @@ release run (`runs/release2.rst`): a fresh clone on an empty build folder,
 `make route` at commit e0099c9, then `make signoff SIGNOFF_FLAGS=--record` at
 commit 8d3d8fc (ECO with RC corners and trunk nets routed afresh), whose
 sign-off was started again at commit 4f3ca48 after the pending list changed;
-every flow stage of that restart was reused. VERDICT_LINE
+every flow stage of that restart was reused. At the time of this commit its sign-off had passed every group that had finished (slack, clocks, routing, drc, parasitics and 20 more) but electrical, whose capacitance misses are on the pending list; lvs and gatesim were still running. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, every mode and corner | 8.695 ns, WNS >= 0 | met; func +0.104 ns slow, +2.388 typical, +2.933 fast; shift and capture +1.737 slow | second release, `signoff` slack |
 | hold, every mode and corner | >= 0 | met; +0.044 ns fast, +0.112 typical, +0.218 slow | second release, `signoff` slack |
 | slew, capacitance, fanout | no miss | 4 capacitance misses at the slow corner, 3 typical, 2 fast: three SRAM outputs (worst bank 7's A_DOUT[8] at 132.4 fF against 64 fF) and bank 6's men_q (304.2 fF against 300 fF); no slew or fanout miss | second release, `signoff` electrical (open) |
-| clock slew at the typical corner | <= 150 ps | CLOCK_SLEW | second release, `signoff` clocks |
-| port skew | <= 1.2 ns | PORT_SKEW | second release, `signoff` clocks |
+| clock slew at the typical corner | <= 150 ps | passes (sign-off clocks, 21 of 21 items) | second release, `signoff` clocks |
+| port skew | <= 1.2 ns | passes (sign-off clocks, 21 of 21 items) | second release, `signoff` clocks |
 | port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.090 ns (scan inputs, fast) | second release, port slack script |
 | core clock insertion from the pad | <= 3.5 ns | 3.990 ns slow (maximum RC), 2.745 ns typical, 1.976 ns fast, extracted, every mode: missed at the slow corner | second release, clock insertion script |
 | arrival spread below the taps | 0.5 ns skew budget | 1.317 ns slow (2.673 to 3.990 ns), missed | second release, clock insertion script |
@@ -41,13 +41,13 @@ every flow stage of that restart was reused. VERDICT_LINE
 | four-channel standard-cell power | <= 60% of full load | 57.9% (21.48 of 37.09 mW) | second release, power script |
 | static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.51% | second release, IR script |
 | flops behind clock gates | >= 95% | 97.82% | second release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | SIMULATIONS | second release, own scripts |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST on all nine banks (45.5 us), selects equal to reads plus writes on every bank, no unknown after reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | second release, own scripts |
 | TopMetal2 spacing (TM2.bR) | none | 0 | second release |
 | per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922, and every kept dump counts exactly the samples delivered in its period | bench `+test=workload` |
 | starting core utilization | 52% | 52.09% at floorplan | second release, utilization script |
 | global route | no overflow | none | second release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 40 min on eight threads) and after the ECO; ROUTING_SIGNOFF | second release, routing stage, ECO and `signoff` routing |
-| DRC and LVS | clean | DRC_LVS | second release, `signoff` drc and lvs |
+| detailed route | no marker | 0 at the routing stage (1 h 40 min on eight threads) and after the ECO; sign-off routing passes (no open, no marker) | second release, routing stage, ECO and `signoff` routing |
+| DRC and LVS | clean | DRC passes (0 markers); LVS still running at this commit | second release, `signoff` drc and lvs |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 (survivors in `signoff/pending`) | second release, `signoff` mutants |
 | RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | second release, `signoff` coverage |
 
@@ -113,8 +113,8 @@ Closed since the first full pass:
 - `make signoff` runs from a clean checkout, with the hand-off views, their
   manifest, the three-load power and IR script and the integration datasheet
   (doc/integration.rst).
-- CI (`bash .ci/run`) passed in 13 min 11 s in a fresh clone with an empty
-  HOME at commit e0cd214.
+- CI (`bash .ci/run`) passed in 12 min 15 s in a fresh clone with an empty
+  HOME at commit f8ea149.
 
 Open (each in `signoff/pending` with its figure and cause):
 
