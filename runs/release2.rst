@@ -207,3 +207,6 @@ models, no delays, no SDF) passed on the final netlist:
                       each equal to its reads plus writes; 5,120 BIST accesses each, stray 0
    BIST PASS          RESULT bist_fail 0000 time_us 45.5 channels 8
    SCAN PASS          three chains of 4,426 flops, 0 mismatches
+
+Hold buffers: 696 at the tree stage, then 540 in the ECO's first round and
+75 in its second (``RSZ-0032``).
