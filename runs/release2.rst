@@ -210,3 +210,72 @@ models, no delays, no SDF) passed on the final netlist:
 
 Hold buffers: 696 at the tree stage, then 540 in the ECO's first round and
 75 in its second (``RSZ-0032``).
+
+Sign-off of the fresh run
+-------------------------
+
+The second start of ``make signoff`` (commit 4f3ca48) began at 06:42:39 UTC
+and sign-off gave its verdict at about 07:59 UTC:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   19 of 28 items passed
+         capacitance/func/slow: 4 pins over; worst bank[7] u_sram/u_macro/A_DOUT[8] 132.4 fF (at most 64),
+         bank[8] u_sram/u_macro/A_DOUT[49] 88.02 fF (at most 64); also bank[7] A_DOUT[56] 75.5 fF
+         and bank[6] men_q$_DFF_P_/Q 304.2 fF (at most 300); typical 3 pins, fast 2 pins
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          21 of 21 items passed, 4589 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sundowner (not signed off): 28 passed; open: electrical; not applicable: frozen,
+         rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.104
+     - +2.388
+     - +2.933
+     - +0.218
+     - +0.112
+     - +0.044
+   * - shift
+     - +1.737
+     - +4.947
+     - +6.541
+     - +0.218
+     - +0.112
+     - +0.044
+   * - capture
+     - +1.737
+     - +4.947
+     - +6.541
+     - +0.218
+     - +0.112
+     - +0.044
+
+Slack in ns, read from each mode's and corner's timing report of this
+sign-off; with every WNS at or above 0, TNS is 0. Other figures: clock slew
+126.0 ps (at most 150), port skew 0.511 ns (at most 1.2), sign-off power
+45.66 mW (clock 21.41 mW), IR drop 0.44%, 0 DRC markers, 8.18 m of wire.
+Mutants 28 of 30 and 19 of 20, coverage 99.81% of lines and 99.83% of
+branches.
+
+``make signoff`` itself ends in failure, since the project's clock insertion
+script fails (spread 1.317 ns against 0.5 ns, insertion 3.990 ns against
+3.5 ns at the slow corner). The wall time from the start of ``make route`` on
+the empty folder (02:31:00) to the verdict was about 5 h 28 min, of which
+the stopped first sign-off took 22 min. Only three attempts at closure were
+made in all (the first release run and the two ECO runs here), so the
+pending list is not the product of three attempts on each item.

@@ -28,3 +28,4 @@ eco-rc-release-route,1952c11,ECO,8,,0.169,0.0,0.035,0,0,,,release run's route; R
 eco-rc-release-route-signoff,1952c11,final,8,,0.169,0.0,0.035,0,0,,,sign-off passes every group but electrical (4 capacitance pins open); failed only on stale pending rows; insertion 3.757 ns slow (own script)
 release2-route,e0099c9,detailed route,8,,-0.749,-2.178,-0.456,0,0,,,fresh clone and empty build folder; ECO's before figures with RC corners; 1 h 40 min on eight threads
 release2-eco,8d3d8fc,ECO,8,,0.104,0.0,0.044,0,0,,,two rounds on eight threads in 1 h 17 min; 9 port register delay cells; 1 slow-sink clock driver; 4 core capacitance misses left
+release2-signoff,4f3ca48,final,8,,0.104,0.0,0.044,0,0,,52.09,SIGNOFF OPEN (28 passed; electrical open: 4 capacitance pins); insertion 3.990 ns slow (own script misses 3.5); power 37.09 mW std cells

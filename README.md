@@ -25,15 +25,15 @@ release run (`runs/release2.rst`): a fresh clone on an empty build folder,
 `make route` at commit e0099c9, then `make signoff SIGNOFF_FLAGS=--record` at
 commit 8d3d8fc (ECO with RC corners and trunk nets routed afresh), whose
 sign-off was started again at commit 4f3ca48 after the pending list changed;
-every flow stage of that restart was reused. At the time of this commit its sign-off had passed every group that had finished (slack, clocks, routing, drc, parasitics and 20 more) but electrical, whose capacitance misses are on the pending list; lvs and gatesim were still running. The design is not signed off.
+every flow stage of that restart was reused. Its verdict: `SIGNOFF OPEN sundowner (not signed off): 28 passed; open: electrical`, with the figures written by `--record` into `runs/signoff.csv`. The design is not signed off: the capacitance misses are open, and the project's own clock insertion and spread checks fail.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, every mode and corner | 8.695 ns, WNS >= 0 | met; func +0.104 ns slow, +2.388 typical, +2.933 fast; shift and capture +1.737 slow | second release, `signoff` slack |
 | hold, every mode and corner | >= 0 | met; +0.044 ns fast, +0.112 typical, +0.218 slow | second release, `signoff` slack |
 | slew, capacitance, fanout | no miss | 4 capacitance misses at the slow corner, 3 typical, 2 fast: three SRAM outputs (worst bank 7's A_DOUT[8] at 132.4 fF against 64 fF) and bank 6's men_q (304.2 fF against 300 fF); no slew or fanout miss | second release, `signoff` electrical (open) |
-| clock slew at the typical corner | <= 150 ps | passes (sign-off clocks, 21 of 21 items) | second release, `signoff` clocks |
-| port skew | <= 1.2 ns | passes (sign-off clocks, 21 of 21 items) | second release, `signoff` clocks |
+| clock slew at the typical corner | <= 150 ps | 126.0 ps | second release, `signoff` clocks |
+| port skew | <= 1.2 ns | 0.511 ns | second release, `signoff` clocks |
 | port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.090 ns (scan inputs, fast) | second release, port slack script |
 | core clock insertion from the pad | <= 3.5 ns | 3.990 ns slow (maximum RC), 2.745 ns typical, 1.976 ns fast, extracted, every mode: missed at the slow corner | second release, clock insertion script |
 | arrival spread below the taps | 0.5 ns skew budget | 1.317 ns slow (2.673 to 3.990 ns), missed | second release, clock insertion script |
@@ -47,7 +47,7 @@ every flow stage of that restart was reused. At the time of this commit its sign
 | starting core utilization | 52% | 52.09% at floorplan | second release, utilization script |
 | global route | no overflow | none | second release, global route |
 | detailed route | no marker | 0 at the routing stage (1 h 40 min on eight threads) and after the ECO; sign-off routing passes (no open, no marker) | second release, routing stage, ECO and `signoff` routing |
-| DRC and LVS | clean | DRC passes (0 markers); LVS still running at this commit | second release, `signoff` drc and lvs |
+| DRC and LVS | clean | DRC 0 markers, LVS 21 of 21 items | second release, `signoff` drc and lvs |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 (survivors in `signoff/pending`) | second release, `signoff` mutants |
 | RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | second release, `signoff` coverage |
 
