@@ -247,6 +247,13 @@ read setup +0.082 ns where sign-off reads -0.486 ns on the same endpoint
 class, which these broken trunk wires may explain in part; that was not
 checked either.
 
+These open questions were checked after the run (Causes of the release
+run's routing, parasitics and slack misses): the routed database before the
+ECO passes sign-off's routing group, the wire copy keeps the rule's wires
+whole, and the ECO's detailed router lost segments of the trunk-rule nets
+that it repaired in place; the setup difference came from sign-off's RC
+corners.
+
 The rows of ``signoff/pending`` were cleared at the start of the run, so the
 verdict is SIGNOFF FAIL and not OPEN, and the release bars
 (``signoff run --release``) were not run. The open items are now listed in
