@@ -112,6 +112,80 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   incr added $inserted
   if {!$inserted} break
 }
+# Branches within a tap
+# A tap drives fine gates and leaf buffers whose trees differ in depth:
+# on the eight-channel placement a tap's earliest sink came up to
+# 0.31 ns before its latest (placement parasitics), and the second
+# release run's sinks below the taps spread over 1.32 ns once
+# extracted, against the skew budget of 0.5 ns (doc/spec.rst, Core
+# clock tree). Each branch whose latest sink is early against its
+# tap's latest gets delay cells at its input, by the same table. SRAM
+# clock pins keep their lead and set no target.
+proc branch_latest {iterm} {
+  set inst   [$iterm getInst]
+  set output ""
+  foreach pin {X GCLK} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      set output [$inst findITerm $pin]
+    }
+  }
+  if {$output eq ""} {
+    set pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  } elseif {[$output getNet] eq "NULL"} {
+    return -1.0
+  } else {
+    set pins [tap_sinks [$output getNet]]
+  }
+  set latest -1.0
+  foreach pin $pins {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set branch_added 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set inserted 0
+  foreach tap $taps {
+    set loads {}
+    foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} continue
+    set latests [lmap iterm $loads { branch_latest $iterm }]
+    set target  [tcl::mathfunc::max {*}$latests]
+    foreach iterm $loads latest $latests {
+      set early [expr {$target - $latest}]
+      if {$latest < 0.0 || $early <= $balance_tolerance} continue
+      set cell ""
+      foreach {delay name} $delay_cells {
+        if {$delay <= $early - $balance_tolerance / 2} {
+          set cell $name
+          break
+        }
+      }
+      if {$cell eq ""} continue
+      set inst  [$iterm getInst]
+      set input [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set box   [$inst getBBox]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name clkdelay
+      incr inserted
+    }
+  }
+  incr branch_added $inserted
+  if {!$inserted} break
+}
+utl::info FLW 972 "Branches within taps: $branch_added delay cells"
+
 estimate_parasitics -placement
 set arrivals [tap_arrivals $taps]
 unset_case_analysis [get_ports test_mode]

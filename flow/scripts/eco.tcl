@@ -382,6 +382,59 @@ proc route_with_access_retry {route_args} {
   utl::error FLW 947 "Detailed route stopped on pin access four times"
 }
 
+# Drivers over their capacitance limit on the extracted wires get a
+# 4x buffer beside the driver pin, which then drives the whole net.
+# repair_design sizes and buffers a net from its estimate, a straight
+# line between the pins, and left four pins over (second release run):
+# SRAM data outputs whose capture cells sat across or beside the
+# macro, so that the routed wire went round it (bank 7's A_DOUT[8],
+# 132.4 fF against the macro's 64 fF at the slow corner), and a bank
+# control flop whose load 500 um away lay beyond the west stack. Beside
+# a macro the buffer goes just outside the macro's edge nearest the
+# pin. Pad pins are judged by sign-off against their ports' entries,
+# and clock nets are the clock adjustments' own.
+proc drive_heavy_nets {round} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    if {[string match u_pad_* $name] || [regexp {(^|/)clk|/GCLK$} $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} {
+      utl::warn FLW 973 "Capacitance miss on $name: pin not found, left to repair_design"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set inst  [$iterm getInst]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    if {![llength $loads]} continue
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$inst isBlock]} {
+      set outline [$inst getBBox]
+      set top    [ord::dbu_to_microns [$outline yMax]]
+      set bottom [ord::dbu_to_microns [$outline yMin]]
+      set y [expr {$top - $y < $y - $bottom ? $top + 2.0 : $bottom - 6.0}]
+    }
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_drive_${round}_$count -net_name eco_drive_net_${round}_$count
+    utl::info FLW 974 [format "Round %d: %s over its capacitance limit, a 4x buffer at (%.1f, %.1f) for %d loads" \
+      $round $name $x $y [llength $loads]]
+  }
+  return $count
+}
+
 # One round: repair on the extracted parasitics, legalize the new and
 # resized cells only, take out the wires of every net whose pins
 # changed or moved, and route those nets again. The clock nets with a
@@ -391,6 +444,7 @@ proc route_with_access_retry {route_args} {
 proc eco_round {round placed_before connected_before} {
   global block report route_args electrical_margin
 
+  drive_heavy_nets $round
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
   repair_timing_helper
 

@@ -56,31 +56,164 @@ if {![llength $cluster]} {
 utl::info FLW 933 "Clock cluster: [llength $cluster] cells held"
 
 # ------------------------------------------------------------------
+# Macro keep-out for clock cells and their wires
+# ------------------------------------------------------------------
+
+# The SRAMs block Metal1 to Metal4, so a clock wire that crosses one
+# upright goes round it. The second release run's latest sinks, bank
+# 7's read capture registers at 3.99 ns (slow, extracted), sat behind
+# a fine gate that the centre of its registers had put below bank 7
+# while three quarters of them sat in the channel above, and behind a
+# tap below bank 7 that hung from the rib above it. Placement
+# parasitics see neither detour, so the balance could not allow for
+# them.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+# The centre of a list of points (x y ...).
+proc centre {loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+  return [list $x $y]
+}
+
+# The macro whose outline holds a point, or an empty list.
+proc macro_at {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# Whether an upright wire at x from y0 to y1 crosses a macro.
+proc crosses_macro {x y0 y1} {
+  set low  [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $high > $by0 && $low < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A point for a clock cell that drives the given points (x y ...): the
+# centre of the points, or, where that falls on a macro, the centre of
+# the points on the macro's side that holds more of them, kept clear
+# of the macro's edge.
+proc clear_centre {points} {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set box [macro_at $x $y]
+  if {![llength $box]} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set middle [expr {($y0 + $y1) / 2.0}]
+  set above  {}
+  set below  {}
+  foreach point $points {
+    if {[lindex $point 1] >= $middle} {
+      lappend above $point
+    } else {
+      lappend below $point
+    }
+  }
+  set upper [expr {[llength $above] >= [llength $below]}]
+  set side  [expr {$upper ? $above : $below}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $side { lindex $point 0 }]] / [llength $side]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $side { lindex $point 1 }]] / [llength $side]}]
+  if {[llength [macro_at $x $y]]} {
+    set y [expr {$upper ? $y1 + 2.0 : $y0 - 6.0}]
+  }
+  incr ::cleared
+  return [list $x $y]
+}
+set ::cleared 0
+
+# ------------------------------------------------------------------
 # Fine gates at their sinks
 # ------------------------------------------------------------------
 
 # Global placement leaves a fine gate beside the logic of its enable,
 # up to 800 um from its registers, and its leaf tree then starts from
-# there. Each gate moves to the centre of its own sinks.
+# there. Each gate moves to the centre of its own sinks. A gate whose
+# sinks lie on both sides of a macro gets a twin for the far side, with
+# the same inputs, so that no leaf wire goes round the macro.
+proc split_at_macro {loads} {
+  lassign [centre $loads] x y
+  set box [macro_at $x $y]
+  if {![llength $box]} {
+    return [list $loads]
+  }
+  set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+  set above {}
+  set below {}
+  foreach load $loads {
+    if {[lindex $load 1] >= $middle} {
+      lappend above $load
+    } else {
+      lappend below $load
+    }
+  }
+  return [lsearch -all -inline -not -exact [list $above $below] {}]
+}
+
+proc twin_gate {inst iterms} {
+  set block [ord::get_db_block]
+  set name  "[$inst getName]_twin"
+  set twin  [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set old_net [[$inst findITerm GCLK] getNet]
+  set net [odb::dbNet_create $block "${name}_gclk"]
+  $net setSigType [$old_net getSigType]
+  [$twin findITerm GCLK] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $twin
+}
+
 set fine_gates {}
+set twins 0
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst] || [in_cluster $inst]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
-  set points {}
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend points [pin_location $iterm]
+      lappend loads [concat [pin_location $iterm] [list $iterm]]
     }
   }
-  if {![llength $points]} continue
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  lappend fine_gates $inst
+  if {![llength $loads]} continue
+  set groups [split_at_macro $loads]
+  set gates  [list $inst]
+  if {[llength $groups] == 2} {
+    lappend gates [twin_gate $inst [lmap load [lindex $groups 1] { lindex $load 2 }]]
+    incr twins
+  }
+  foreach gate $gates group $groups {
+    lassign [clear_centre $group] x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    lappend fine_gates $gate
+  }
 }
-utl::info FLW 940 "Fine clock gates placed at their sinks: [llength $fine_gates]"
+utl::info FLW 940 "Fine clock gates placed at their sinks: [llength $fine_gates], $twins of them twins for the far side of a macro, $::cleared moved off a macro"
 
 # ------------------------------------------------------------------
 # Tap groups
@@ -101,12 +234,6 @@ proc split_by_span {loads span} {
   set half   [expr {[llength $sorted] / 2}]
   return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
                  [split_by_span [lrange $sorted $half end] $span]]
-}
-
-proc centre {loads} {
-  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
-  return [list $x $y]
 }
 
 proc load_pin {iterm} {
@@ -140,14 +267,38 @@ set ::max_fanout  8
 
 set leaf_nets    {}
 set tap_count    0
+set ::detoured   0
 set ::repeaters    0
 
 # Buffer at one point for a list of load pins, in groups that keep
-# the Liberty fanout limit. Returns the input pin of the buffer.
-proc drive_at {pins x y} {
+# the Liberty fanout limit. Returns the input pin of the buffer. The
+# pins that carry the trunk or a rib on (through) stay on the first
+# level, and an extra buffer takes only as many taps as bring the
+# count within the limit, so that no later tap waits for another
+# level. (With 18 taps moved off a macro's far side, the bank gate's
+# trunk base held nine loads, and the whole trunk above it gained a
+# level: 0.18 ns at every bank capture register. Held to eight, it
+# drove 0.58 pF and still cost 0.08 ns.)
+proc drive_at {pins x y {through {}} {apart 0}} {
+  set ahead {}
+  set behind {}
+  foreach pin $pins {
+    if {$pin in $through} {
+      lappend behind $pin
+    } else {
+      lappend ahead $pin
+    }
+  }
+  # On the trunk (apart), the taps beside it hang from a buffer of
+  # their own, which keeps their wires off the path to the far ribs.
+  if {$apart && [llength $ahead] && [llength $behind]} {
+    set ahead [list [drive_at $ahead $x $y]]
+  }
+  set pins [concat $ahead $behind]
   while {[llength $pins] > $::max_fanout} {
-    set group [lrange $pins 0 [expr {$::max_fanout - 1}]]
-    set pins  [lrange $pins $::max_fanout end]
+    set take  [expr {min($::max_fanout, [llength $pins] - $::max_fanout + 1)}]
+    set group [lrange $pins 0 [expr {$take - 1}]]
+    set pins  [lrange $pins $take end]
     insert_buffer -buffer_cell $::clock_cell -net [get_nets -of_objects [lindex $group 0]] \
       -load_pins $group -location [list $x $y] -buffer_name clktrunk
     lappend pins [sta::find_pin "[[driver_of [lindex $group 0]] getName]/A"]
@@ -213,8 +364,12 @@ foreach root $roots {
   set points [dict create]
   foreach kind {gated plain} {
     if {![llength [set $kind]]} continue
+    set groups {}
     foreach group [split_by_span [set $kind] $tap_span] {
-      lassign [centre $group] x y
+      lappend groups {*}[split_at_macro $group]
+    }
+    foreach group $groups {
+      lassign [clear_centre $group] x y
       set pins [lmap load $group { lindex $load 2 }]
       insert_buffer -buffer_cell $::clock_cell -net [get_nets -of_objects [lindex $pins 0]] \
         -load_pins $pins -location [list $x $y] -buffer_name clktap
@@ -222,7 +377,16 @@ foreach root $roots {
       lappend leaf_nets [[$tap findITerm X] getNet]
       incr tap_count
 
-      set level [expr {max(0, round(($y - $root_y) / $::trunk_pitch))}]
+      # The nearest rib level, or the next one on the tap's side where
+      # the upright wire to the nearest would cross a macro.
+      set exact [expr {($y - $root_y) / $::trunk_pitch}]
+      set level [expr {max(0, round($exact))}]
+      set other [expr {$exact > $level ? $level + 1 : max(0, $level - 1)}]
+      if {[crosses_macro $x [expr {$root_y + $level * $::trunk_pitch}] $y] &&
+          ![crosses_macro $x [expr {$root_y + $other * $::trunk_pitch}] $y]} {
+        set level $other
+        incr ::detoured
+      }
       set side  [expr {$x < $root_x ? -1 : 1}]
       set step  [expr {round(abs($x - $root_x) / $::trunk_pitch)}]
       set rib_x [expr {$root_x + $side * $step * $::trunk_pitch}]
@@ -235,6 +399,7 @@ foreach root $roots {
   # Ribs, from their far end inwards
   set top_level [tcl::mathfunc::max {*}[lmap key [dict keys $points] { lindex $key 0 }]]
   set trunk_loads [dict create]
+  set rib_heads   {}
   for {set level 0} {$level <= $top_level} {incr level} {
     set rib_y [expr {$root_y + $level * $::trunk_pitch}]
     foreach side {-1 1} {
@@ -255,7 +420,7 @@ foreach root $roots {
           lappend pins $head
         }
         if {![llength $pins]} continue
-        set head [drive_at $pins [expr {$root_x + $side * $step * $::trunk_pitch}] $rib_y]
+        set head [drive_at $pins [expr {$root_x + $side * $step * $::trunk_pitch}] $rib_y $head]
       }
       foreach key [list [list $level $side 0]] {
         if {[dict exists $points $key]} {
@@ -264,6 +429,7 @@ foreach root $roots {
       }
       if {$head ne ""} {
         dict lappend trunk_loads $level $head
+        lappend rib_heads $head
       }
     }
   }
@@ -279,10 +445,10 @@ foreach root $roots {
       lappend pins $head
     }
     if {![llength $pins]} continue
-    set head [drive_at $pins $root_x [expr {$root_y + $level * $::trunk_pitch}]]
+    set head [drive_at $pins $root_x [expr {$root_y + $level * $::trunk_pitch}] [concat $rib_heads [list $head]] 1]
   }
 }
-utl::info FLW 941 "Clock trunks: $tap_count taps, $::repeaters repeaters"
+utl::info FLW 941 "Clock trunks: $tap_count taps, $::repeaters repeaters, $::detoured taps on the rib level that crosses no macro"
 
 # Pad drivers
 # The core_clk pad drives the cluster through one 16x buffer. The
