@@ -351,12 +351,27 @@ location into tap groups no larger than 300 um (width plus height), with fine
 gates apart from register and SRAM clock pins, and each group is driven by a
 16x tap buffer at its centre that hangs from the nearest rib repeater. Each
 fine gate is placed at the centre of its own registers, and each SRAM's
-``A_CLK`` joins the tap of the register group around it. The tree builder
+``A_CLK`` joins the tap of the register group around it.
+
+No clock cell or clock wire crosses an SRAM, since the macros block Metal1 to
+Metal4 and a wire that crosses one goes round it, a detour that placement
+parasitics do not see. A fine gate whose registers lie on both sides of a
+macro gets a twin, an ``sg13g2_slgcp_1`` with the same inputs, for the far
+side; a tap group is split at a macro; a clock cell whose centre falls on a
+macro moves to the side that holds most of its sinks; and a tap hangs from
+the next rib level on its own side where the upright wire to the nearest
+level would cross a macro. Where a trunk or rib point has more loads than the
+fanout limit, the extra buffer takes only as many taps as bring the count
+within the limit, and the trunk's and ribs' continuations stay on the first
+level; the taps beside the trunk hang from a buffer of their own. The tree builder
 builds only the leaf nets below the taps and the fine gates, with clusters of
 at most 8 sinks within 60 um. Early taps are then delayed with delay cells
 ahead of the tap, until every tap's latest sink is within 0.08 ns of the
-latest tap. The trunks, ribs and delay-cell nets take a routing rule of double
-width and spacing, and every clock net routes on Metal4 and Metal5.
+latest tap. Within each tap, a branch (fine gate or leaf buffer) whose latest
+sink is early against the tap's latest gets delay cells at its input in the
+same way; SRAM clock pins keep their lead. The trunks, ribs and delay-cell
+nets take a routing rule of double width and spacing, and every clock net
+routes on Metal4 and Metal5.
 
 The insertion budget below holds at the slow corner to the farthest sink, bank
 0's capture registers and clock pin, about 3.4 mm of trunk and rib from the

@@ -139,3 +139,116 @@ the capacities leave no overflow.
 Not checked at this stage: clock slew at the typical corner, which the project
 script reads on the final layout, and the tree's power, which the three-load
 power script gives on the final netlist.
+
+Clock tree clear of the SRAMs
+-----------------------------
+
+The second release run (runs/release2.rst) read a core clock insertion of
+3.990 ns at the slow corner with maximum RC, extracted, against the
+specification's 3.5 ns, and an arrival spread of 1.317 ns below the taps,
+although the tree stage had balanced every tap to 3.08 to 3.29 ns on
+placement parasitics. The project's insertion script listed 13,139 sinks:
+all but 201 arrived between 2.67 and 3.45 ns, and the 201 over 3.5 ns were
+four groups of 64 registers: bank 7's read capture, the read hub's response
+registers, the write data registers and the BIST address.
+
+Cause
+^^^^^
+
+The clock paths to those groups, read with the hand-off SPEF (func, slow):
+
+.. code-block:: text
+
+   10  0.326  0.073  0.410  2.232 ^ u_core/clktrunk41143/X (sg13g2_buf_16)
+    2  0.022  0.060  0.627  2.859 ^ u_core/u_code_fetch/clktap41119/X (sg13g2_buf_16)
+    1  0.019  0.133  0.229  3.088 ^ u_core/u_code_fetch/bank[7].u_bank/_450_/GCLK (sg13g2_slgcp_1)
+    8  0.275  0.131  0.217  3.305 ^ clkbuf_0_u_core/u_code_fetch/bank[7].u_bank/_213_/X (sg13g2_buf_16)
+    2  0.370  0.106  0.231  3.536 ^ clkbuf_3_3_0_u_core/u_code_fetch/bank[7].u_bank/_213_/X (sg13g2_buf_16)
+    4  0.032  0.052  0.452  3.988 ^ clkbuf_4_7__f_u_core/u_code_fetch/bank[7].u_bank/_213_/X (sg13g2_buf_16)
+
+A 16x buffer that drives 22 fF does not take 0.63 ns: the time is the wire
+ahead of it. The rib repeater ``clktrunk41143`` stands at (2235, 2003) um in
+the channel above bank 7 (1748 to 1940 um), and its loads ``clktap41119``
+(2275, 1716), the read hub's delay cell (1939, 1675) and two BIST delay
+cells stand below bank 7. The SRAMs block Metal1 to Metal4, so these upright
+wires go round the macro. Bank 7's read capture registers lie mostly in the
+channel above (y 1908 to 2010 um for three quarters of them) and the rest
+below, and the fine gate went to their centre, which fell on the macro and
+was legalized below it (2271, 1735): its leaf net then crossed the macro
+too (0.370 pF for two loads). Placement parasitics measure a straight line,
+so the balance saw none of this.
+
+Fix
+^^^
+
+``flow/scripts/pre_cts.tcl`` (doc/spec.rst, Core clock tree):
+
+* a fine gate whose registers lie on both sides of a macro gets a twin with
+  the same inputs for the far side, and a tap group is split at a macro;
+* a clock cell whose centre falls on a macro goes to the side that holds
+  most of its sinks;
+* a tap hangs from the next rib level on its own side where the upright wire
+  to the nearest level would cross a macro;
+* where a trunk or rib point has more loads than the fanout limit, the extra
+  buffer takes only as many taps as bring the count within the limit, the
+  continuations stay on the first level, and the taps beside the trunk hang
+  from a buffer of their own.
+
+The third point first moved 18 taps onto the bank gate's trunk base, which
+then held nine loads: the split put the whole trunk behind a second level,
+and the latest tap rose from 3.29 to 3.47 ns (the same with the
+continuations merely listed last). Held to eight loads the base
+drove 0.58 pF and the latest tap stood at 3.36 ns; with the trunk's own taps
+behind a buffer of their own it came back to 3.29 ns.
+
+``flow/scripts/clock_balance.tcl`` also delays a branch within a tap (a fine
+gate or leaf buffer) whose latest sink is early against the tap's latest.
+
+Tree stage, second release placement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each variant was built by the flow's tree stage in a scratch build folder
+that reused the second release run's synthesis, floorplan and placement
+(four threads). Arrivals are at the slow corner with placement parasitics,
+Metal4 clock wire and ``test_mode`` at 1, read on the stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second release run
+     - Macro-aware taps only
+     - Final (commit 4dc0662)
+   * - taps, repeaters
+     - 429, 162
+     - 435, 164
+     - 435, 185
+   * - fine gate twins, taps on the other level
+     - 0, 0
+     - 1, 18
+     - 1, 18
+   * - tap arrivals before balance
+     - 1.121 to 3.333 ns
+     - 1.121 to 3.536 ns
+     - 1.224 to 3.305 ns
+   * - tap arrivals after balance
+     - 2.804 to 3.286 ns
+     - 2.980 to 3.467 ns
+     - 2.796 to 3.293 ns
+   * - delay cells at taps and branches
+     - 1362
+     - 1512
+     - 1449 (19 at branches)
+   * - register clock pins: 1st percentile, median, latest
+     - 2.778, 3.117, 3.285 ns
+     - not read
+     - 2.821, 3.124, 3.297 ns
+   * - hold buffers at the tree stage
+     - 696
+     - 627
+     - 529
+
+The branch balance added only 19 cells: at the tree stage the branches of a
+tap are already within 0.08 ns of each other, so the early sinks that the
+extracted layout shows come from the wires, not from leaf depth. The
+extracted figures of the third release run are in its run record.
