@@ -71,3 +71,34 @@ A session on the second release run's ECO database and its extracted SPEF
 (the message number was 963 in that session and is 974 in the committed
 script). That session did not legalize, route or extract; the routed result
 is the third release run's, in its run record.
+
+The changed ECO on the second release route
+-------------------------------------------
+
+The ECO of commit 4dc0662 was run by the ORFS run target alone, on four
+threads, on a copy of the second release run's routed database (its tree
+is the old one, before the tree was cleared of the SRAMs), from 09:15 to
+11:54 UTC. In its first round it buffered 15 drivers: the four pins above,
+eight bank 5 read capture outputs into the read hub and three other nets.
+Its report (``eco.txt``):
+
+.. code-block:: text
+
+   before  slow  setup wns  -0.749 tns   -2.178  hold wns  -0.136 tns   -0.377
+   before  fast  setup wns   2.979 tns    0.000  hold wns  -0.456 tns  -13.462
+   before  slew 58 cap 25 fanout 56  antenna nets 0  router markers 0  open supply pins 1193858
+   round1  slew 10 cap 10 fanout 41  antenna nets 0  router markers 0  open supply pins 2612
+   round2  slow  setup wns   0.097 tns    0.000  hold wns   0.217 tns    0.000
+   round2  fast  setup wns   2.931 tns    0.000  hold wns  -0.032 tns   -0.109
+   after   slew 10 cap 10 fanout 38  antenna nets 0  router markers 0  open supply pins 0
+
+with ``Round 1: timing missed, 0 core pins over their slew or capacitance
+limit`` and the same after round two. The 10 capacitance and slew entries
+left are the output pads' board-side pins, which sign-off judges against the
+ports' entries (the second release run passed them). On this route the
+second round left hold at the fast corner 32 ps short, on five paths from
+bank read capture registers to the read hub's response registers: the round
+routes every clock net with a non-default rule afresh, and on the old tree
+those nets include the trunks that cross bank 7 (a bank 5 ``A_CLK`` arrived
+0.58 ns behind one such repeater at the fast corner after round one). This
+run's database was not signed off.
