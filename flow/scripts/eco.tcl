@@ -280,24 +280,40 @@ proc clock_adjustments {} {
       [llength $members] $net $earliest $stages]
   }
 
-  # Slow clock sinks
-  # Some leaf nets of the tree builder reach sinks up to 500 um from their
-  # driver, which the routed wire made 347 ps of slew at the typical
-  # corner against the specification's 150. Sinks over the slow corner's
-  # equivalent get a driver of their own at their centroid, in groups
-  # within 100 um, as the clock tree step splits its nets.
-  set sink_slew_limit 0.19
-  set sink_span       100.0
+  puts $report "clock: $port_delay_cells port register delay cells on [dict size $early_groups] nets"
+}
+
+# Slow clock sinks
+# Some leaf nets of the tree builder reach sinks up to 500 um from their
+# driver, which the routed wire made 347 ps of slew at the typical
+# corner against the specification's 150. Register clock pins over the
+# slow corner's equivalent get a driver of their own at their centroid,
+# in groups within 100 um, as the clock tree step splits its nets. The
+# third release run left three pins at 151 to 155 ps typical that read
+# 0.186 to 0.190 ns at the slow corner, under the first limit of
+# 0.19 ns: the limit is now 0.17 ns (typical over slow was 0.81 on
+# those pins), and the check runs in every round, on every clock's
+# registers, since repairs and routes change the leaf nets.
+set ::sink_slew_limit 0.17
+
+proc slow_clock_sinks {} {
   set slow_sinks [dict create]
-  foreach pin $core_clock_pins {
+  foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $sink_slew_limit} continue
+    if {![string is double -strict $slew] || $slew <= $::sink_slew_limit} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [$inst getBBox]
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] \
       [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
             [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $pin]
   }
+  return $slow_sinks
+}
+
+proc drive_slow_sinks {round} {
+  global report
+  set sink_span  100.0
+  set slow_sinks [slow_clock_sinks]
   set sink_drivers 0
   dict for {net loads} $slow_sinks {
     foreach group [split_by_location $loads $sink_span] {
@@ -308,8 +324,8 @@ proc clock_adjustments {} {
       incr sink_drivers
     }
   }
-  utl::info FLW 955 "[dict size $slow_sinks] clock nets with sinks over $sink_slew_limit ns: $sink_drivers drivers"
-  puts $report "clock: $port_delay_cells port register delay cells on [dict size $early_groups] nets, $sink_drivers sink drivers on [dict size $slow_sinks] nets"
+  utl::info FLW 955 "Round $round: [dict size $slow_sinks] clock nets with sinks over $::sink_slew_limit ns: $sink_drivers drivers"
+  puts $report "round $round clock sinks: $sink_drivers drivers on [dict size $slow_sinks] nets"
 }
 
 restore_wires $copies
@@ -571,19 +587,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == 1} {
     clock_adjustments
   }
+  drive_slow_sinks $round
   eco_round $round $placed_before $connected_before
   set copies [extract_routed $::env(RESULTS_DIR)/5_4_eco_round$round.spef]
   set after [measure round$round $drc_file]
   reports round$round
   restore_wires $copies
-  set misses [core_electrical_misses]
+  set misses [expr {[core_electrical_misses] + [dict size [slow_clock_sinks]]}]
   set timing_met 1
   foreach corner $::env(CORNERS) {
     if {[dict get $after setup_$corner] < 0.0 || [dict get $after hold_$corner] < 0.0} {
       set timing_met 0
     }
   }
-  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins over their slew or capacitance limit, [dict get $after antennas] antenna nets"
+  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins or clock nets over their slew or capacitance limit, [dict get $after antennas] antenna nets"
   if {$timing_met && $misses == 0 && [dict get $after antennas] == 0} {
     break
   }
