@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-second release run's final database (fresh run) with each corner's
-extraction at its RC corner (Second release run).
+third release run's final database with each corner's extraction at its RC
+corner (Third release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,38 +441,38 @@ extraction at its RC corner (Second release run).
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.116
-     - 0.235
+     - 10.156
+     - 0.203
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 7.617
-     - 0.244
+     - 7.964
+     - 0.260
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.038
-     - 0.251
+     - 7.291
+     - 0.043
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
      - 8.695 ns maximum delay to the first synchronizer stage, no hold
-     - 2.372
+     - 2.494
      - none
    * - scan inputs, shift and capture
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 22.107
-     - 0.090
+     - 23.038
+     - 0.088
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 20.855
-     - 2.930
+     - 20.891
+     - 2.909
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -621,9 +621,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the second
+The figures below come from the power and IR scripts run on the third
 release run's final netlist with the slow-corner extraction at maximum RC
-(Second release run). Power is in mW, and the ratio is the standard cells'
+(Third release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -638,33 +638,33 @@ power over their full-load power.
      - VDD drop
      - VSS drop
    * - full load
-     - 37.09
+     - 37.59
      - 0.025
      - 8.41
      - 100%
-     - 8.95 mV (0.83%)
-     - 4.43 mV (0.41%)
+     - 8.88 mV (0.82%)
+     - 5.11 mV (0.47%)
    * - four channels
-     - 21.48
+     - 21.78
      - 0.024
      - 7.39
      - 57.9% (60% max)
-     - 5.50 mV (0.51%)
-     - 3.56 mV (0.33%)
+     - 5.58 mV (0.52%)
+     - 4.23 mV (0.39%)
    * - idle
-     - 3.68
+     - 3.65
      - 0.024
      - 6.38
-     - 9.9% (15% max)
-     - 2.13 mV (0.20%)
+     - 9.7% (15% max)
+     - 1.70 mV (0.16%)
      - 1.03 mV (0.10%)
    * - 1.25 x full load
      -
      -
      -
      -
-     - 11.19 mV (1.04%)
-     - 5.54 mV (0.51%)
+     - 11.10 mV (1.03%)
+     - 6.38 mV (0.59%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -733,11 +733,13 @@ views.
 Limitations and open items
 ==========================
 
-The part is not signed off. The open items below are those that the second
-release run (Second release run) left in the project's pending list, with
-their figures, and each must be closed or accepted before the part is
-released. Setup and hold are met in every mode and at every corner at
-sign-off, and routing, DRC, LVS, parasitics, clock slew and port skew pass.
+The part is not signed off. The open items below are those that the third
+release run (Third release run) left, with their figures, and each must be
+closed or accepted before the part is released. Setup and hold are met in
+every mode and at every corner at sign-off, and electrical, routing, DRC,
+LVS, parasitics and port skew pass; the core clock insertion is 3.479 ns at
+the slow corner with maximum RC (2.276 ns typical, 1.570 ns fast), within
+the specification's 3.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -746,19 +748,13 @@ sign-off, and routing, DRC, LVS, parasitics, clock slew and port skew pass.
    * - Item
      - Figure
      - Effect on the receiving chip
-   * - capacitance
-     - 4 pins at the slow corner, 3 typical, 2 fast: three SRAM outputs
-       against the macro's 64 fF (worst bank 7's ``A_DOUT[8]`` at
-       132.4 fF) and one register output at 304.2 fF against 300 fF
-     - those pins run outside their characterized range; the SRAM read
-       paths meet timing with the extracted load
-   * - core clock insertion
-     - 3.990 ns at the slow corner with maximum RC against 3.5 ns
-       (2.745 ns typical, 1.976 ns fast)
-     - none at the pins, where the port budgets are met; the core's clock
-       latency is larger than the specification allows
+   * - clock slew
+     - 154.73 ps at the typical corner against 150 ps, at three register
+       clock pins of channel 5's window queue
+     - none at the pins; those registers run 5 ps outside the clock slew
+       limit
    * - clock arrival spread
-     - 1.317 ns below the taps at the slow corner against a budget of 0.5 ns
+     - 0.711 ns below the taps at the slow corner against a budget of 0.5 ns
      - none at the pins; it costs hold buffers inside the part
 
 Two mutants survive in the verification (a stuck receive flag that only

@@ -29,3 +29,8 @@ eco-rc-release-route-signoff,1952c11,final,8,,0.169,0.0,0.035,0,0,,,sign-off pas
 release2-route,e0099c9,detailed route,8,,-0.749,-2.178,-0.456,0,0,,,fresh clone and empty build folder; ECO's before figures with RC corners; 1 h 40 min on eight threads
 release2-eco,8d3d8fc,ECO,8,,0.104,0.0,0.044,0,0,,,two rounds on eight threads in 1 h 17 min; 9 port register delay cells; 1 slow-sink clock driver; 4 core capacitance misses left
 release2-signoff,4f3ca48,final,8,,0.104,0.0,0.044,0,0,,52.09,SIGNOFF OPEN (28 passed; electrical open: 4 capacitance pins); insertion 3.990 ns slow (own script misses 3.5); power 37.09 mW std cells
+tree-clear-sram-scratch,4dc0662,clock tree,8,,,,,,,,,scratch tree stage on the second release placement; 1 twin gate; 18 taps moved off a macro crossing; tap arrivals 2.796 to 3.293 ns after balance; 529 hold buffers
+eco-driver-buffers-release2-route,4dc0662,ECO,8,,0.097,0.0,-0.032,0,0,,,second release route (old tree) on four threads; 15 drivers buffered; 0 core slew or capacitance misses; hold 32 ps short at fast on read hub paths
+release3-route,4dc0662,detailed route,8,,-0.582,-2.402,-0.181,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 34 min on eight threads
+release3-eco,4dc0662,ECO,8,,0.091,0.0,0.049,0,0,,,two rounds in 1 h 46 min; 28 drivers buffered; 0 core slew or capacitance misses; 264 + 72 hold buffers
+release3-signoff,4dc0662,final,8,,0.091,0.0,0.043,0,0,1.436,52.09,SIGNOFF FAIL (28 passed; clocks failed: 3 clock pins at 154.73 ps typical); electrical passes; insertion 3.479 ns slow; spread 0.711 ns (own script fails); 5 h 31 min

@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the second release run's placed cells by unit (the eight
+The picture shows the third release run's placed cells by unit (the eight
 channel engines in their own colours, code fetch in brown, packet unit in
 olive, clock tree, BIST and other shared logic in grey), the nine SRAMs in
 the north and the pad ring, with the supply grid and fill left out
@@ -20,43 +20,41 @@ the north and the pad ring, with the supply grid and fill left out
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the second
-release run (`runs/release2.rst`): a fresh clone on an empty build folder,
-`make route` at commit e0099c9, then `make signoff SIGNOFF_FLAGS=--record` at
-commit 8d3d8fc (ECO with RC corners and trunk nets routed afresh), whose
-sign-off was started again at commit 4f3ca48 after the pending list changed;
-every flow stage of that restart was reused. Its verdict: `SIGNOFF OPEN sundowner (not signed off): 28 passed; open: electrical`, with the figures written by `--record` into `runs/signoff.csv`. The design is not signed off: the capacitance misses are open, and the project's own clock insertion and spread checks fail.
+figure and the run that gave it. The release figures come from the third
+release run (`runs/release3.rst`): one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of commit 4dc0662 on an empty build folder, 5 h 31 min, with
+nothing restarted or reused. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed; failed: clocks`, with the figures written by `--record` into `runs/signoff.csv`. The design is not signed off: sign-off's clock slew fails on three register clock pins (154.73 ps against 150 ps at the typical corner), and the project's clock insertion script fails on the arrival spread.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met; func +0.104 ns slow, +2.388 typical, +2.933 fast; shift and capture +1.737 slow | second release, `signoff` slack |
-| hold, every mode and corner | >= 0 | met; +0.044 ns fast, +0.112 typical, +0.218 slow | second release, `signoff` slack |
-| slew, capacitance, fanout | no miss | 4 capacitance misses at the slow corner, 3 typical, 2 fast: three SRAM outputs (worst bank 7's A_DOUT[8] at 132.4 fF against 64 fF) and bank 6's men_q (304.2 fF against 300 fF); no slew or fanout miss | second release, `signoff` electrical (open) |
-| clock slew at the typical corner | <= 150 ps | 126.0 ps | second release, `signoff` clocks |
-| port skew | <= 1.2 ns | 0.511 ns | second release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.090 ns (scan inputs, fast) | second release, port slack script |
-| core clock insertion from the pad | <= 3.5 ns | 3.990 ns slow (maximum RC), 2.745 ns typical, 1.976 ns fast, extracted, every mode: missed at the slow corner | second release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 1.317 ns slow (2.673 to 3.990 ns), missed | second release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.9% (3.68 of 37.09 mW) | second release, power script |
-| four-channel standard-cell power | <= 60% of full load | 57.9% (21.48 of 37.09 mW) | second release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.51% | second release, IR script |
-| flops behind clock gates | >= 95% | 97.82% | second release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST on all nine banks (45.5 us), selects equal to reads plus writes on every bank, no unknown after reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | second release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | second release |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met; func +0.091 ns slow, +2.388 typical, +2.930 fast; shift and capture +1.747 slow | third release, `signoff` slack |
+| hold, every mode and corner | >= 0 | met; +0.043 ns fast (func), +0.137 typical, +0.223 slow | third release, `signoff` slack |
+| slew, capacitance, fanout | no miss | none: electrical passes 28 of 28 items | third release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | 154.73 ps at 3 of 13,298 register clock pins (channel 5 window queue), missed | third release, `signoff` clocks (failed) |
+| port skew | <= 1.2 ns | met (the other 18 clock items pass) | third release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.043 ns (host transmit, fast) | third release, port slack script |
+| core clock insertion from the pad | <= 3.5 ns | 3.479 ns slow (maximum RC), 2.276 ns typical, 1.570 ns fast, extracted, every mode: met, 21 ps under | third release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.711 ns slow (2.768 to 3.479 ns), 0.498 typical, 0.380 fast: missed at slow | third release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.7% (3.651 of 37.590 mW) | third release, power script |
+| four-channel standard-cell power | <= 60% of full load | 57.9% (21.780 of 37.590 mW) | third release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.03%, VSS 0.59% | third release, IR script |
+| flops behind clock gates | >= 95% | 97.82% | third release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST on all nine banks (45.5 us), selects equal to reads plus writes on every bank, no unknown after reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | third release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | third release |
 | per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922, and every kept dump counts exactly the samples delivered in its period | bench `+test=workload` |
-| starting core utilization | 52% | 52.09% at floorplan | second release, utilization script |
-| global route | no overflow | none | second release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 40 min on eight threads) and after the ECO; sign-off routing passes (no open, no marker) | second release, routing stage, ECO and `signoff` routing |
-| DRC and LVS | clean | DRC 0 markers, LVS 21 of 21 items | second release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 (survivors in `signoff/pending`) | second release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | second release, `signoff` coverage |
+| starting core utilization | 52% | 52.09% at floorplan | third release, utilization script |
+| global route | no overflow | none | third release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 34 min on eight threads) and after the ECO; sign-off routing passes | third release, routing stage, ECO and `signoff` routing |
+| DRC and LVS | clean | DRC passes (3 of 3), LVS 21 of 21 items | third release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 in the second release run; the third passes with the same three survivors | second and third release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches (second release run; the third passes on the same RTL and bench) | second and third release, `signoff` coverage |
 
-The same ECO on the release run's routed database (commit 1952c11, four
-threads) passed every sign-off group but electrical (4 capacitance misses at
-the slow corner), with setup +0.169 ns and hold +0.035 ns
-(`runs/release2.rst`). The first release run's figures (commit 01a3ee5,
-SIGNOFF FAIL on 92 open trunk nets after its ECO) are kept in
-`runs/release.rst`, and the first full pass's in `runs/signoff8.rst`.
+The second release run (`runs/release2.rst`, commits e0099c9 to 4f3ca48, not
+one command) ended in `SIGNOFF OPEN` on four capacitance pins, with an
+insertion of 3.990 ns and a spread of 1.317 ns. The first release run's
+figures (commit 01a3ee5, SIGNOFF FAIL on 92 open trunk nets after its ECO)
+are kept in `runs/release.rst`, and the first full pass's in
+`runs/signoff8.rst`.
 
 ## Building and testing
 
@@ -106,7 +104,7 @@ Closed since the first full pass:
   delays the root gates' enable flops to meet port skew, and repairs and
   routes in up to two rounds (`runs/eco_causes.rst`, `runs/eco_stage.rst`).
 - Setup and hold are met in every mode and at every corner at sign-off, and
-  routing, DRC, LVS, parasitics and clocks pass (second release run).
+  routing, DRC, LVS and parasitics pass (second and third release runs).
 - The stop at a commit epoch has a bench test that failed before the RTL
   fix and passes after it; the capture bypass mutant is caught by a capture
   run; each kept workload dump is checked against the samples delivered.
@@ -116,16 +114,32 @@ Closed since the first full pass:
 - CI (`bash .ci/run`) passed in 12 min 15 s in a fresh clone with an empty
   HOME at commit f8ea149.
 
-Open (each in `signoff/pending` with its figure and cause):
+Closed by the third release run:
 
-- Capacitance at the slow corner on 4 pins, at the typical corner on 3 and
-  at the fast corner on 2: three SRAM outputs (bank 7's A_DOUT[8] at
-  132.4 fF against 64 fF) and bank 6's men_q (304.2 fF against 300 fF),
-  which the ECO's repair_design leaves at its 20% margin.
-- Core clock insertion of 3.990 ns at the slow corner (maximum RC) against
-  3.5 ns, and an arrival spread below the taps of 1.317 ns against the skew
-  budget of 0.5 ns. The first release run's 3.195 ns was read with 92 trunk
-  nets open and without RC corners.
-- Surviving mutants, with their reasons.
-- The second release run was made as `make route` and then `make signoff`
-  in one clone, with its sign-off started twice; it is not one command.
+- Slew, capacitance and fanout: the ECO puts a 4x buffer beside each driver
+  over its capacitance limit on the extracted wires (`runs/electrical.rst`);
+  sign-off's electrical group passes.
+- Core clock insertion: 3.479 ns at the slow corner (maximum RC), from
+  3.990 ns, once no clock wire crosses an SRAM (`runs/clock_tree.rst`,
+  Clock tree clear of the SRAMs). The margin is 21 ps, not the 0.2 ns aimed
+  at.
+- `make signoff` ran as one command from a clean checkout on an empty build
+  folder (5 h 31 min).
+
+Open:
+
+- Clock slew at the typical corner: three register clock pins of channel
+  5's window queue at 154.73 ps against 150 ps (sign-off's clocks group
+  fails). They read 0.186 to 0.190 ns at the slow corner, under the ECO's
+  slow-sink limit of 0.19 ns; the limit is 0.17 ns from commit f0d330a, which
+  finds this net on the run's ECO database, and has not been through a full
+  run.
+- Arrival spread below the taps: 0.711 ns at the slow corner against the
+  skew budget of 0.5 ns (in `signoff/pending`, with three attempts).
+- Setup on the routed database before the ECO: -0.582 ns at the slow
+  corner (channel 5's code window select path into `sec_chip_held`); the
+  ECO meets it, but the target asks for WNS >= 0 before the ECO.
+- Surviving mutants, with their reasons (`signoff/pending`).
+
+Figures in this README come from the third release run at commit 4dc0662
+unless a row names another run.
