@@ -111,8 +111,8 @@ Closed since the first full pass:
 - `make signoff` runs from a clean checkout, with the hand-off views, their
   manifest, the three-load power and IR script and the integration datasheet
   (doc/integration.rst).
-- CI (`bash .ci/run`) passed in 12 min 15 s in a fresh clone with an empty
-  HOME at commit f8ea149.
+- CI (`bash .ci/run`) passed in 16 min 06 s in a fresh clone with an empty
+  HOME at commit 04aa5c1.
 
 Closed by the third release run:
 
