@@ -42,7 +42,7 @@ FLOW_ROUTE_INPUTS     = $(FLOW_BUILD)/cts/inputs.sha1 \
                         $(addprefix $(FLOW_ROOT)/flow/scripts/, \
                           global_route.tcl detail_route.tcl tm2_keep_out.tcl)
 FLOW_ECO_INPUTS       = $(FLOW_BUILD)/route/inputs.sha1 \
-                        $(addprefix $(FLOW_ROOT)/flow/scripts/, eco.tcl tm2_keep_out.tcl cut_resistance.tcl)
+                        $(addprefix $(FLOW_ROOT)/flow/scripts/, eco.tcl clock_lift.tcl tm2_keep_out.tcl cut_resistance.tcl)
 FLOW_FINAL_INPUTS     = $(FLOW_BUILD)/eco/inputs.sha1 \
                         $(FLOW_ROOT)/flow/scripts/fill.py
 FLOW_VIEWS_INPUTS     = $(FLOW_BUILD)/final/inputs.sha1 \

@@ -252,3 +252,92 @@ The branch balance added only 19 cells: at the tree stage the branches of a
 tap are already within 0.08 ns of each other, so the early sinks that the
 extracted layout shows come from the wires, not from leaf depth. The
 extracted figures of the third release run are in its run record.
+
+Spread balanced on extracted wires (ECO trial)
+----------------------------------------------
+
+The third release run (runs/release3.rst) left the ``core_clk`` sinks below
+the taps spread over 0.711 ns at the slow corner (2.768 to 3.479 ns, hand-off
+SPEF, func), against the skew budget of 0.5 ns (doc/spec.rst, Core clock
+tree). The tap and branch balance reads placement parasitics; the ECO is the
+first step that reads extracted wires, so a fourth attempt balances there.
+
+Fix tried
+^^^^^^^^^
+
+``flow/scripts/clock_lift.tcl``: on the ECO's extraction, in the functional
+mode at the slow corner, the clock tree above the sinks is walked from each
+register and SRAM clock pin up through buffers and clock gates. From the
+roots down, the first buffer or gate whose earliest sink lies more than
+0.43 ns before the latest and whose latest sink has 0.20 ns of room under the
+latest less 0.03 ns takes a 2x buffer at its input; passes repeat on the new
+arrivals until no branch is early. Each pass reports the lift that the cells
+of the pass before gave (0.02 to 0.20 ns, mostly 0.07 to 0.13 ns). With a
+room of 0.13 ns, or with the floor read again after each pass, a trial on the
+same database lifted channel 4's dump registers past the latest and the floor
+followed it up; both are recorded here since the final form keeps the first
+pass's floor and the wider room.
+
+Trial
+^^^^^
+
+The ECO stage with the lift in every round ran on the third release run's
+routed database (commit 4dc0662 up to routing, six threads, scratch build
+folder, 2 h 27 min). Figures are the ECO's own (extracted, slow corner
+unless named).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - round 1
+     - round 2
+     - third release run's ECO, rounds 1 and 2
+   * - lift cells (passes)
+     - --
+     - 122 (4)
+     - 51 (3)
+     - --
+   * - spread below the taps, after the lift, new nets without wire
+     - 0.653 ns
+     - 0.421 ns
+     - 0.430 ns
+     - --
+   * - spread below the taps, after the round's route
+     - 0.653 ns
+     - 0.499 ns
+     - 0.891 ns
+     - not measured (0.711 ns on the hand-off SPEF)
+   * - setup WNS slow
+     - -0.582 ns
+     - -0.373 ns
+     - -0.600 ns
+     - -0.353, +0.091 ns
+   * - hold WNS slow / fast
+     - -0.042 / -0.181 ns
+     - +0.135 / +0.035 ns
+     - -0.461 / -0.398 ns
+     - +0.224 / +0.045, +0.223 / +0.049 ns
+
+Round 1 met its aim within 0.08 ns once routed. Round 2 lost it, not to its
+51 cells: each round routes every clock net with a non-default rule afresh
+(see the ECO's comment on open trunk nets), and in round 2 the rib net
+``u_core/net41170`` (driver ``u_core/clktrunk41171``, loads 800 um west,
+800 um east and 700 um north) came back at 0.530 pF against 0.355 pF before
+and after round 1. Bank 7's read capture registers behind its east load then
+read 3.93 ns:
+
+.. code-block:: text
+
+   Fanout  Cap    Slew   Delay  Time
+     6    0.658  0.097  0.408  6.839 v u_core/clktrunk41171/X (sg13g2_buf_16)
+     5    0.036  0.077  0.930  7.769 v u_core/u_code_fetch/clktrunk41166/X (sg13g2_buf_16)
+
+and their hold paths broke by up to 0.461 ns. The third release run's ECO
+routed the same net twice without such a detour (0.354 and 0.355 pF).
+
+Status: the lift stays in the flow as an option (``ECO_CLOCK_LIFT=1``),
+off by default; the fourth release run did not use it. It needs the trunk
+nets' routes held, or checked and routed again, between rounds before it
+can be judged.

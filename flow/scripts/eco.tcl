@@ -20,6 +20,13 @@ set report [open $::env(REPORTS_DIR)/eco.txt w]
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] cut_resistance.tcl]
+# The spread below the taps is measured in every round. The clock lift
+# (clock_lift.tcl) runs only with ECO_CLOCK_LIFT=1 in the environment:
+# on the third release route its second round left the spread at
+# 0.891 ns and hold 0.461 ns short, after the round's route of the
+# trunk nets (runs/clock_tree.rst, Spread balanced on extracted wires).
+source [file join [file dirname [info script]] clock_lift.tcl]
+set ::clock_lift_on [expr {[info exists ::env(ECO_CLOCK_LIFT)] && $::env(ECO_CLOCK_LIFT) eq "1"}]
 
 # One extraction serves both corners, each read by its own read_spef,
 # since a single read leaves the fast corner's hold a few ps off, from
@@ -114,6 +121,9 @@ proc measure {label drc_file} {
     dict set figures setup_tns_$corner [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
     dict set figures hold_tns_$corner  [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]
   }
+  set_case_analysis 0 [get_ports test_mode]
+  dict set figures spread   [lift_spread]
+  unset_case_analysis [get_ports test_mode]
   dict set figures slew     [sta::max_slew_violation_count]
   dict set figures cap      [sta::max_capacitance_violation_count]
   dict set figures fanout   [fanout_over 8]
@@ -126,6 +136,7 @@ proc measure {label drc_file} {
       [dict get $figures setup_$corner] [dict get $figures setup_tns_$corner] \
       [dict get $figures hold_$corner] [dict get $figures hold_tns_$corner]]
   }
+  lappend lines [format "%-7s core_clk spread below the taps %.3f ns (slow)" $label [dict get $figures spread]]
   lappend lines [format "%-7s slew %d cap %d fanout %d  antenna nets %d  router markers %d  open supply pins %d" \
     $label [dict get $figures slew] [dict get $figures cap] [dict get $figures fanout] \
     [dict get $figures antennas] [dict get $figures markers] [dict get $figures supplies]]
@@ -588,19 +599,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     clock_adjustments
   }
   drive_slow_sinks $round
+  if {$::clock_lift_on} {
+    lassign [clock_lift $round] spread_before spread_after lift_cells
+    puts $report [format "round %d clock lift: %d delay cells, spread %.3f to %.3f ns (slow, new nets without wire)" \
+      $round $lift_cells $spread_before $spread_after]
+  }
   eco_round $round $placed_before $connected_before
   set copies [extract_routed $::env(RESULTS_DIR)/5_4_eco_round$round.spef]
   set after [measure round$round $drc_file]
   reports round$round
   restore_wires $copies
   set misses [expr {[core_electrical_misses] + [dict size [slow_clock_sinks]]}]
+  # With the lift on, the spread counts as a miss above the skew budget
+  # less a margin for the last route and the sign-off extraction.
+  if {$::clock_lift_on && [dict get $after spread] > $::lift_spread_limit_ns} {
+    incr misses
+  }
   set timing_met 1
   foreach corner $::env(CORNERS) {
     if {[dict get $after setup_$corner] < 0.0 || [dict get $after hold_$corner] < 0.0} {
       set timing_met 0
     }
   }
-  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins or clock nets over their slew or capacitance limit, [dict get $after antennas] antenna nets"
+  utl::info FLW 956 "Round $round: timing [expr {$timing_met ? {met} : {missed}}], $misses core pins or clock nets over their slew or capacitance limit[expr {$::clock_lift_on ? { or a spread over the lift's limit} : {}}], [dict get $after antennas] antenna nets"
   if {$timing_met && $misses == 0 && [dict get $after antennas] == 0} {
     break
   }
