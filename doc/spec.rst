@@ -757,7 +757,13 @@ also has the 252 um between the shorter east stack and the band. The clock
 and reset cluster sits at the south edge, next to the ``core_clk`` pad.
 Partial placement blockages hold the pin channels to 50% density and the spine
 to 40%, so that the placer does not fill them with unrelated logic, and the
-back-to-back gaps take no cells.
+back-to-back gaps take no cells. Global placement pulls the read capture
+registers towards the read hub, and a register on the far side of its macro
+is reached by a wire round the macro, which the SRAM read budget cannot carry
+(1.6 ns for a bypass multiplexer at bank 7). After global placement every read
+capture register and bypass multiplexer in the far half of its macro's height
+moves into the pin channel, at its own x within the macro's width, ahead of
+legalization and the scan stitch.
 
 Power grid and IR drop
 ======================
