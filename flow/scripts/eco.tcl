@@ -380,10 +380,32 @@ set route_args [list -output_drc $drc_file -droute_end_iter $::env(DETAILED_ROUT
 
 # A pin that lost its access point beside a new cell stops the router
 # (DRT-1231). The wires of its net are then taken out and the route is
-# run again.
+# run again. The router names one pin a stop: in the fourth release run
+# bank 5's A_DOUT[4], [5], [6] and [7] stopped four attempts in turn,
+# and the ECO gave up. So the nets on the same cell's pins within
+# 25 um of the named pin are taken out with it, and up to eight
+# attempts are made.
+proc access_neighbour_nets {iterm span} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [ord::microns_to_dbu $span]
+  set nets [list [$iterm getNet]]
+  foreach other [[$iterm getInst] getITerms] {
+    if {$other eq $iterm || [$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+    set near [$other getBBox]
+    set dx [expr {abs(([$near xMin] + [$near xMax]) / 2 - $x)}]
+    set dy [expr {abs(([$near yMin] + [$near yMax]) / 2 - $y)}]
+    if {$dx <= $reach && $dy <= $reach} {
+      lappend nets [$other getNet]
+    }
+  }
+  return $nets
+}
+
 proc route_with_access_retry {route_args} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set output [utl::teeStringEnd]
@@ -399,14 +421,17 @@ proc route_with_access_retry {route_args} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error $message
       }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      set cleared 0
+      foreach net [access_neighbour_nets $iterm 25.0] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
       }
-      utl::info FLW 946 "No access point at $name: net [$net getName] is routed afresh"
+      utl::info FLW 946 "No access point at $name: $cleared nets on pins within 25 um are routed afresh"
     }
   }
-  utl::error FLW 947 "Detailed route stopped on pin access four times"
+  utl::error FLW 947 "Detailed route stopped on pin access eight times"
 }
 
 # Drivers over their capacitance limit on the extracted wires get a
