@@ -36,3 +36,6 @@ release3-eco,4dc0662,ECO,8,,0.091,0.0,0.049,0,0,,,two rounds in 1 h 46 min; 28 d
 release3-signoff,4dc0662,final,8,,0.091,0.0,0.043,0,0,1.436,52.09,SIGNOFF FAIL (28 passed; clocks failed: 3 clock pins at 154.73 ps typical); electrical passes; insertion 3.479 ns slow; spread 0.711 ns (own script fails); 5 h 31 min
 eco-clock-lift-release3-route,1c00df2,ECO,8,,-0.600,-1.401,-0.461,0,0,,,trial on the third release route (six threads); clock lift 122 + 51 cells; spread 0.653 to 0.499 ns after round 1 and 0.891 ns after round 2 when a trunk rib net came back at 0.530 pF (0.355 before); hold -0.398 ns fast; option left off
 pin-side-capture-grt,3321962,global route,8,,0.154,0.0,,0,,,,read capture registers and bypass multiplexers moved to the pin side after global placement (56 cells); bank 7 read capture -0.350 to +0.986 ns at global route (slow; fourth release run -0.350 ns); no twin gate; 433 hold buffers at the tree stage (529)
+release4-route,7fce14b,detailed route,8,,-0.970,-3.623,-0.137,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 33 min on eight threads; same placement and tree as the third release run
+release4-eco,7fce14b,ECO,8,,,,,,,,,stopped in round 1's detailed route: DRT-1231 on bank 5 A_DOUT[4] to [7] in four attempts (FLW-0947); no verdict; 2 h 47 min in all
+release4-eco-again,3b8d8ac,ECO,8,,,,,,,,,same clone and routed database; neighbours within 25 um cleared; route passed the stop on its third attempt and held 1737 violations for 40 iterations; stopped as not converging

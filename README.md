@@ -49,6 +49,12 @@ nothing restarted or reused. Its verdict: `SIGNOFF FAIL sundowner (not signed of
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 in the second release run; the third passes with the same three survivors | second and third release, `signoff` mutants |
 | RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches (second release run; the third passes on the same RTL and bench) | second and third release, `signoff` coverage |
 
+The fourth release run (`runs/release4.rst`, one `make signoff` in a fresh
+clone of commit 7fce14b on an empty build folder) stopped in the ECO after
+2 h 47 min, when its detailed route met a pin without access point on four
+neighbouring SRAM pins in turn, and gave no verdict; the table keeps the third
+run's figures.
+
 The second release run (`runs/release2.rst`, commits e0099c9 to 4f3ca48, not
 one command) ended in `SIGNOFF OPEN` on four capacitance pins, with an
 insertion of 3.990 ns and a spread of 1.317 ns. The first release run's
@@ -126,19 +132,43 @@ Closed by the third release run:
 - `make signoff` ran as one command from a clean checkout on an empty build
   folder (5 h 31 min).
 
+Committed after the third release run, not yet through a full run to
+sign-off:
+
+- ECO slow-sink limit 0.17 ns in every round (commit f0d330a), for the clock
+  slew miss. The fourth release run's ECO found one such clock net in its
+  first round and gave it two drivers, but the run stopped before sign-off.
+- A pin without access point in the ECO's route clears the nets on its
+  neighbours within 25 um, up to eight attempts (commit 3b8d8ac): the fourth
+  release run stopped on four neighbouring SRAM pins in turn. Run again on
+  that run's routed database, the route got past the stop on its third
+  attempt but then held 1,737 violations over the whole core for 40
+  iterations and was stopped (`runs/release4.rst`); the cause is open.
+- Read capture registers and bypass multiplexers on their macro's pin side
+  after global placement (commit 3321962, `runs/read_capture_side.rst`): at
+  global route the worst setup goes from -0.350 to +0.154 ns at the slow
+  corner, and the tree stage needs no twin gate.
+- The spread below the taps in the ECO's report, and a clock lift on the
+  extracted arrivals as an option that is off (`ECO_CLOCK_LIFT=1`, commit
+  1c00df2; `runs/clock_tree.rst`, Spread balanced on extracted wires).
+
 Open:
 
-- Clock slew at the typical corner: three register clock pins of channel
-  5's window queue at 154.73 ps against 150 ps (sign-off's clocks group
-  fails). They read 0.186 to 0.190 ns at the slow corner, under the ECO's
-  slow-sink limit of 0.19 ns; the limit is 0.17 ns from commit f0d330a, which
-  finds this net on the run's ECO database, and has not been through a full
-  run.
+- The ECO's route after a stop on a pin without access point does not
+  converge (fourth release run); no release run has passed the ECO since
+  the third.
+- Sign-off: no `SIGNOFF PASS`. The third release run fails on clock slew at
+  the typical corner (three register clock pins of channel 5's window queue
+  at 154.73 ps against 150 ps; sign-off's clocks group); the fix above has
+  not reached sign-off.
 - Arrival spread below the taps: 0.711 ns at the slow corner against the
-  skew budget of 0.5 ns (in `signoff/pending`, with three attempts).
-- Setup on the routed database before the ECO: -0.582 ns at the slow
-  corner (channel 5's code window select path into `sec_chip_held`); the
-  ECO meets it, but the target asks for WNS >= 0 before the ECO.
+  skew budget of 0.5 ns (in `signoff/pending`, with four attempts).
+- Setup on the routed database before the ECO: -0.582 ns (third run) and
+  -0.970 ns (fourth run) at the slow corner, on bank 7's read capture and
+  channel 3's `sec_chip_held`; the ECO met it in the third run, but the
+  target asks for WNS >= 0 before the ECO. The pin-side capture above is
+  judged at global route only.
+- Insertion margin: 21 ps under 3.5 ns, against the 0.2 ns aimed at.
 - Surviving mutants, with their reasons (`signoff/pending`).
 
 Figures in this README come from the third release run at commit 4dc0662
