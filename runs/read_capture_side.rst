@@ -102,9 +102,36 @@ database, functional mode, slow corner only.
    * - global route: channel 3 ``sec_chip_held``
      - -0.11 ns
      - +0.16 ns
-   * - routed, before the ECO: setup WNS (slow)
+   * - detailed route: wall time, markers
+     - 1 h 33 min (eight threads), 0
+     - 2 h 03 min (six threads), 0
+   * - routed, before the ECO: setup WNS / TNS (slow)
+     - -0.970 / -3.62 ns
+     - -0.476 / -1.00 ns
+   * - routed: bank 7 read capture, worst setup
      - -0.970 ns
-     - not routed yet
+     - +1.046 ns
 
-Not yet run with this change: detailed routing, the ECO, the final layout
-and sign-off. The fourth release run used the placement without it.
+The routed figures were read by an OpenROAD script that extracts as the ECO
+does (the kit's cut resistances, the kit's extraction rules, the slow
+corner's copy at 1.12 times the capacitance, functional SDC); on the fourth
+release run's routed database it gives the ECO's own -0.970 / -3.62 ns.
+
+Every read capture register now meets setup with 1.0 ns or more before the
+ECO. The routed database still misses, on other paths:
+
+.. code-block:: text
+
+   u_core/u_code_fetch/bank[5].u_bank/_455_/GATE (sg13g2_slgcp_1)                  10.29   10.77   -0.48 (VIOLATED)
+   u_core/g_channel[5].u_channel/u_window/sec_chip_held$_DFFE_PP_/D (sg13g2_sdfrbpq_1) 10.98 11.24  -0.26 (VIOLATED)
+   u_core/u_clock_reset/bank_enable$_DFF_PN1_/D (sg13g2_sdfrbpq_1)                  8.85    9.02   -0.18 (VIOLATED)
+   u_core/g_channel[3].u_channel/u_window/sec_chip_held$_DFFE_PP_/D (sg13g2_sdfrbpq_1) 10.96 11.05  -0.09 (VIOLATED)
+
+The first is the enable of bank 5's fine clock gate: from the bank reset
+hold through the bank's arbiter, ending in a 1x NAND that drives the gate's
+wire (1.01 ns); the gate's clock arrives 0.76 ns before the launch
+register's, since the fine gate stands at its sinks in the pin channel. The
+others are the secondary-chip select into ``sec_chip_held`` and the root
+gates' enable, as in the third run. Not yet run with this change: the ECO,
+the final layout and sign-off. The fourth release run used the placement
+without it.

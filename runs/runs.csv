@@ -39,3 +39,4 @@ pin-side-capture-grt,3321962,global route,8,,0.154,0.0,,0,,,,read capture regist
 release4-route,7fce14b,detailed route,8,,-0.970,-3.623,-0.137,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 33 min on eight threads; same placement and tree as the third release run
 release4-eco,7fce14b,ECO,8,,,,,,,,,stopped in round 1's detailed route: DRT-1231 on bank 5 A_DOUT[4] to [7] in four attempts (FLW-0947); no verdict; 2 h 47 min in all
 release4-eco-again,3b8d8ac,ECO,8,,,,,,,,,same clone and routed database; neighbours within 25 um cleared; route passed the stop on its third attempt and held 1737 violations for 40 iterations; stopped as not converging
+pin-side-capture-route,3321962,detailed route,8,,-0.476,-1.00,,0,0,,,scratch route of the pin-side placement (six threads; 2 h 03 min); read before any ECO; bank 7 read capture +1.046 ns (fourth release run -0.970); worst now bank 5 fine gate enable -0.48 and sec_chip_held -0.26

@@ -147,7 +147,9 @@ sign-off:
 - Read capture registers and bypass multiplexers on their macro's pin side
   after global placement (commit 3321962, `runs/read_capture_side.rst`): at
   global route the worst setup goes from -0.350 to +0.154 ns at the slow
-  corner, and the tree stage needs no twin gate.
+  corner; routed, before the ECO, from -0.970 to -0.476 ns (bank 7's read
+  capture from -0.970 to +1.046 ns), with bank 5's fine gate enable and the
+  secondary-chip select paths still short.
 - The spread below the taps in the ECO's report, and a clock lift on the
   extracted arrivals as an option that is off (`ECO_CLOCK_LIFT=1`, commit
   1c00df2; `runs/clock_tree.rst`, Spread balanced on extracted wires).
@@ -166,8 +168,8 @@ Open:
 - Setup on the routed database before the ECO: -0.582 ns (third run) and
   -0.970 ns (fourth run) at the slow corner, on bank 7's read capture and
   channel 3's `sec_chip_held`; the ECO met it in the third run, but the
-  target asks for WNS >= 0 before the ECO. The pin-side capture above is
-  judged at global route only.
+  target asks for WNS >= 0 before the ECO. With the pin-side capture above,
+  a scratch route reads -0.476 ns (bank 5's fine gate enable).
 - Insertion margin: 21 ps under 3.5 ns, against the 0.2 ns aimed at.
 - Surviving mutants, with their reasons (`signoff/pending`).
 
