@@ -120,8 +120,25 @@ $(FLOW_BUILD)/route/routed.odb: $(FLOW_BUILD)/route/grouted.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@
 	cp $(FLOW_REPORTS)/5_route_drc.rpt $(@D)/route_drc.rpt
 
+# The ECO starts afresh from the routed database, with the list of
+# pins without access point that its runs before wrote, when it stops
+# on such a pin (FLW-0946, flow/scripts/eco.tcl); each stopped run's
+# log is kept under its attempt number. Four runs at most.
+ECO_ATTEMPTS = 4
+
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha1 $(FLOW_BUILD)/route/routed.odb
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_RESULTS)/5_4_eco_access.txt $(FLOW_RESULTS)/5_4_eco_again
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  rm -f $(FLOW_RESULTS)/5_4_eco_again; \
+	  if $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+	    break; \
+	  fi; \
+	  test -f $(FLOW_RESULTS)/5_4_eco_again || exit 1; \
+	  cp $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_stop$$attempt.log; \
+	  if [ $$attempt -eq $(ECO_ATTEMPTS) ]; then \
+	    echo "ECO stopped on pin access in $(ECO_ATTEMPTS) runs"; exit 1; \
+	  fi; \
+	done
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	cp $(FLOW_REPORTS)/eco.txt $(@D)/eco.txt
 

@@ -379,12 +379,26 @@ set route_args [list -output_drc $drc_file -droute_end_iter $::env(DETAILED_ROUT
   -or_seed $::env(OR_SEED) -verbose 1]
 
 # A pin that lost its access point beside a new cell stops the router
-# (DRT-1231). The wires of its net are then taken out and the route is
-# run again. The router names one pin a stop: in the fourth release run
-# bank 5's A_DOUT[4], [5], [6] and [7] stopped four attempts in turn,
-# and the ECO gave up. So the nets on the same cell's pins within
-# 25 um of the named pin are taken out with it, and up to eight
-# attempts are made.
+# (DRT-1231), on a net that the round did not touch. The router names
+# one pin a stop: in the fourth release run bank 5's A_DOUT[4], [5],
+# [6] and [7] stopped in turn. A second detailed_route in the session
+# of the stopped one then held about 1,700 shorts and spacing markers
+# all over the core, on nets far from the pin, for 40 iterations. So
+# the named pins are written to a list, the ECO stops (FLW-0946), and
+# the flow runs it again from the routed database in a new session
+# (flow.mk). Each round of that run takes out, with the wires of the
+# nets that it touched, those of the nets on the same cell's pins
+# within 25 um of each listed pin.
+set ::access_list $::env(RESULTS_DIR)/5_4_eco_access.txt
+set ::access_again $::env(RESULTS_DIR)/5_4_eco_again
+set ::access_pins {}
+if {[file exists $::access_list]} {
+  set stream [open $::access_list]
+  set ::access_pins [lsort -unique [split [string trim [read $stream]]]]
+  close $stream
+  utl::info FLW 964 "[llength $::access_pins] pins without access point in an earlier run: [join $::access_pins { }]"
+}
+
 proc access_neighbour_nets {iterm span} {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -403,35 +417,41 @@ proc access_neighbour_nets {iterm span} {
   return $nets
 }
 
-proc route_with_access_retry {route_args} {
+# Names of the nets round the listed pins, for the round to take out.
+proc access_nets {} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set names {}
+  foreach name $::access_pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::warn FLW 965 "Listed pin $name is on no net"
+      continue
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {[llength $pins] == 0} {
-      error $message
-    }
-    foreach {match name} $pins {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error $message
-      }
-      set cleared 0
-      foreach net [access_neighbour_nets $iterm 25.0] {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      utl::info FLW 946 "No access point at $name: $cleared nets on pins within 25 um are routed afresh"
+    foreach net [access_neighbour_nets $iterm 25.0] {
+      lappend names [$net getName]
     }
   }
-  utl::error FLW 947 "Detailed route stopped on pin access eight times"
+  return [lsort -unique $names]
+}
+
+proc route_with_access_retry {route_args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {[llength $pins] == 0} {
+    error $message
+  }
+  set stream [open $::access_list a]
+  foreach {match name} $pins {
+    puts $stream $name
+  }
+  close $stream
+  close [open $::access_again w]
+  utl::error FLW 946 "No access point at [join [lmap {match name} $pins {set name}] { }]: listed for the next run of the ECO"
 }
 
 # Drivers over their capacitance limit on the extracted wires get a
@@ -585,6 +605,13 @@ proc eco_round {round placed_before connected_before} {
       incr rule_nets
     }
   }
+  set access_count 0
+  foreach name [access_nets] {
+    if {![dict exists $rewired $name]} {
+      dict set rewired $name 1
+      incr access_count
+    }
+  }
 
   set destroyed 0
   foreach name [dict keys $rewired] {
@@ -594,8 +621,8 @@ proc eco_round {round placed_before connected_before} {
       incr destroyed
     }
   }
-  set line [format "round %d changes: %d new or resized cells, %d removed, %d moved, %d nets rewired (%d with a clock rule), %d wires removed" \
-    $round [llength $changed_cells] $removed_cells [llength $moved_cells] [dict size $rewired] $rule_nets $destroyed]
+  set line [format "round %d changes: %d new or resized cells, %d removed, %d moved, %d nets rewired (%d with a clock rule, %d beside pins without access point), %d wires removed" \
+    $round [llength $changed_cells] $removed_cells [llength $moved_cells] [dict size $rewired] $rule_nets $access_count $destroyed]
   puts $report $line
   utl::info FLW 941 $line
 
