@@ -275,3 +275,27 @@ open in the first release run. The stage now routes every net with a
 non-default rule afresh in each round, times at sign-off's RC corners, adds
 clock adjustments and repairs in up to two rounds (Causes of the release
 run's routing, parasitics and slack misses).
+
+9. A pin without access point
+-----------------------------
+
+The fourth release run's ECO stopped on DRT-1231 at bank 5's data output
+pins, and the same session's second detailed route then held about 1,700
+markers all over the core for 40 iterations (runs/release4.rst, The stop
+and ECO again). Since commit f815c4c the ECO writes each pin that the
+router names to ``5_4_eco_access.txt`` and stops (FLW-0946), and the
+flow's ECO rule runs it again from the routed database in a new OpenROAD
+session, up to four times, keeping each stopped run's log as
+``5_4_eco_stopN.log``. Each round of the new run takes out the wires of the
+nets on the listed pin's cell within 25 um of it, with those of the nets
+that it touched (``beside pins without access point`` in the round's
+change line).
+
+Exercised: the list, the stop and the restart with a stand-in router
+error on the pin-side scratch route (an OpenROAD session that reads the
+routed database, 22 nets found round bank 5's ``A_DOUT[4]``, a name that
+is on no net reported by FLW-0965), and the flow rule's loop with a
+stand-in flow (stop, stop, then pass: three runs, two stop logs; four
+stops: the rule fails). Not yet exercised: a real DRT-1231 in a run of
+the ECO, since neither the pin-side scratch ECO nor, so far, the fifth
+release run met one.

@@ -135,3 +135,33 @@ others are the secondary-chip select into ``sec_chip_held`` and the root
 gates' enable, as in the third run. Not yet run with this change: the ECO,
 the final layout and sign-off. The fourth release run used the placement
 without it.
+
+ECO on the pin-side route
+-------------------------
+
+The ECO stage of commit f815c4c was run on this scratch route (six
+threads, 20:57 to 23:12 UTC, 2 h 14 min; the stage's own report,
+``eco.txt``, flow SDC at sign-off's RC corners):
+
+.. code-block:: text
+
+   before  slow  setup wns  -0.476 tns   -0.997  hold wns   0.151 tns    0.000
+   before  fast  setup wns   3.183 tns    0.000  hold wns  -0.197 tns   -0.719
+   before  core_clk spread below the taps 0.598 ns (slow)
+   round 1 changes: 380 new or resized cells, 0 removed, 380 moved, 2414 nets rewired (1655 with a clock rule, 0 beside pins without access point), 2057 wires removed
+   round1  slow  setup wns  -0.090 tns   -0.090  hold wns   0.237 tns    0.000
+   round 2 changes: 125 new or resized cells, 0 removed, 125 moved, 1902 nets rewired (1655 with a clock rule, 0 beside pins without access point), 1780 wires removed
+   after   slow  setup wns   0.062 tns    0.000  hold wns   0.254 tns    0.000
+   after   fast  setup wns   2.917 tns    0.000  hold wns   0.063 tns    0.000
+   after   core_clk spread below the taps 0.602 ns (slow)
+   after   slew 10 cap 10 fanout 37  antenna nets 0  router markers 0  open supply pins 0
+
+Both routes of round 1 and 2 ended with no violation, and no pin lost its
+access point. Sixteen drivers got a 4x buffer for their capacitance, most
+of them bank 5's and bank 7's read capture outputs, which now stand in the
+pin channel and drive their loads across the macro's width. The round 1
+miss left for round 2 was channel 1's ``sec_chip_held`` (-0.09 ns), from
+the channel's on bit through the code NCO's epoch and the secondary-chip
+select. The spread below the taps, on the ECO's extraction, is 0.602 ns
+(the third release run's routed database: 0.653 ns). Not run on this
+route: the final layout and sign-off.
