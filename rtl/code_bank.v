@@ -79,6 +79,12 @@ module code_bank #(
     wire winner_read  = |winner[CHANNELS-1:0];
     wire winner_write = winner[WRITER];
 
+    // The arbiter grants one requester whenever any is eligible, so
+    // |winner equals |eligible. The register enables below, which become
+    // the fine clock gates' enables, take the second, ahead of the
+    // arbiter: through it the enable missed setup at the gates by up to
+    // 0.48 ns at the slow corner on the routed database.
+
     // ------------------------------------------------------------------
     // Edge 1: grant and macro input registers
     // ------------------------------------------------------------------
@@ -86,7 +92,7 @@ module code_bank #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grant <= {(CHANNELS+1){1'b0}};
-        end else if ((|winner) | (|grant)) begin
+        end else if ((|eligible) | (|grant)) begin
             grant <= winner;
         end
     end
@@ -101,7 +107,7 @@ module code_bank #(
     reg [8:0] addr_q;
 
     always @(posedge clk) begin
-        if (winner_read | winner_write | men_q | grant_block) begin
+        if ((|eligible) | men_q | grant_block) begin
             men_q  <= winner_read | winner_write;
             wen_q  <= winner_write;
             ren_q  <= winner_read;

@@ -244,8 +244,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # A scan output must be known once reset is released, so the last flop
 # of each chain has an asynchronous reset. Where it has none, it trades
 # places with the nearest earlier flop of the same branch that has one
-# and is not a first stage, so no lockup latch is added or moved.
+# and is not a first stage, so no lockup latch is added or moved. Where
+# the chain's last branch has no such flop, the chain ends instead at its
+# last flop that has one, and the flops after it begin the next chain;
+# the flop that then meets the next chain's first must not be a first
+# stage where the two are on different branches, since it would drive a
+# lockup latch.
 set ends_moved 0
+set tails_moved 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set last    [expr {[llength $members] - 1}]
@@ -258,6 +264,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     if {[has_reset $other_inst] && ![first_stage [$other_inst getName]]} break
+  }
+  if {$other < 0 && $chain < $chain_count - 1} {
+    for {set end [expr {$last - 1}]} {$end >= 0} {incr end -1} {
+      set end_inst [lindex $members $end 0]
+      if {[has_reset $end_inst] && ![first_stage [$end_inst getName]]} break
+    }
+    set next [lindex $chains [expr {$chain + 1}]]
+    set next_branch [lindex $next 0 1]
+    if {$end >= 0 && ($next_branch eq $branch || ![first_stage [$inst getName]])} {
+      set tail [lrange $members [expr {$end + 1}] end]
+      lset chains [expr {$chain + 1}] [concat $tail $next]
+      lset chains $chain [lrange $members 0 $end]
+      incr tails_moved [llength $tail]
+      continue
+    }
   }
   if {$other < 0} {
     utl::error FLW 926 "No flop with a reset to end scan chain $chain in [branch_label $branch]"
@@ -345,5 +366,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-utl::info FLW 923 "Scan: $total flops in [dict size $branches] clock branches, $swapped first stages moved off chain ends, $ends_moved chain ends moved to a flop with a reset"
+utl::info FLW 923 "Scan: $total flops in [dict size $branches] clock branches, $swapped first stages moved off chain ends, $ends_moved chain ends moved to a flop with a reset, $tails_moved flops moved to the next chain's start"
 utl::info FLW 924 "Lockup latches: [join $lockups { }]"
