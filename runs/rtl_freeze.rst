@@ -64,6 +64,16 @@ The two changes below were made after the freeze, each for the reason given.
        staged registers that the active set loads in that cycle unchanged
      - staged set reloaded from the old active values against the write
        rules of the interface specification (section 6.2), design review F-1
+   * - f7b0685
+     - each bank's ``grant`` and macro-input registers (``men_q``,
+       ``wen_q``, ``ren_q``, ``addr_q``) load on the OR of the eligible
+       requests, ahead of the arbiter, in place of the OR of its grants;
+       the round-robin arbiter grants one requester whenever any is
+       eligible, so the two are equal
+     - the ECO's report on the routed pin-side database: "bank[5].u_bank/
+       _455_/GATE (sg13g2_slgcp_1) 10.29 10.77 -0.48 (VIOLATED)", the
+       enable of the fine gate of those registers, from the bank reset hold
+       through the arbiter
 
 After both changes ``signoff run --only lock,design,bench`` passed 16 of 16
 bench items, and the model tests passed. Synthesis gives 77,147 cells and
@@ -92,6 +102,55 @@ layout must be rebuilt before the check can pass.
      - 616 of 13288 differ (``staged_freq``, ``staged_rate`` and
        ``staged_spacing`` of every engine)
      - open under that pending row
+
+Fine gate enables ahead of the arbiter
+--------------------------------------
+
+The change of commit f7b0685 was judged at global route in a scratch build
+of the whole flow (four threads, global route at eight), against the
+pin-side scratch build of commit 3321962, which has the same flow. Timing
+with global-route parasitics, slow corner, functional SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3321962
+     - f7b0685
+   * - worst fine gate enable slack over the nine banks
+     - +0.188 ns (bank 5)
+     - +2.886 ns (bank 2)
+   * - worst ``sec_chip_held`` setup slack
+     - +0.16 ns
+     - +0.06 ns
+   * - setup WNS / TNS
+     - +0.154 / 0 ns
+     - -0.138 / -0.30 ns
+   * - synthesized area
+     - 3,508,909 um2
+     - 3,507,058 um2
+   * - global route overflow, usage
+     - 0, 19.91%
+     - 0, 18.36%
+
+The new worst paths at global route are recovery paths of the root gates'
+enable registers in the clock-control cluster (``chan_enable[1]``
+-0.14 ns): the core reset reaches them from the reset synchronizer through
+six 1x buffers that placement repair strung over about 2 mm (4.5 ns), and
+the cluster's clock arrives 2.5 ns before the synchronizer's. The same
+paths met in the 3321962 build; the placement moved. Neither build was
+routed. ``signoff run --only lock,design,bench`` passed 3 of 3 with the
+change (16 bench items within). Not yet run: coverage, mutants, the layout
+and sign-off ``rtl`` and ``equiv``.
+
+The same scratch tried a second change, with the late epoch choosing
+between two selects of the secondary-chip word at the end, in place of
+choosing the select: synthesis merged the two selects again, and channel
+1's ``sec_chip_held`` path still ran from the epoch through ten cells
+(-0.06 ns at global route). That change was not kept. Its netlist also
+ended the middle scan chain on a root gate's branch with no flop with a
+reset (FLW-0926), which the scan script of commit f7b0685 now handles by
+moving the chain's last 46 flops to the start of the next chain.
 
 Outline
 -------

@@ -41,3 +41,5 @@ release4-eco,7fce14b,ECO,8,,,,,,,,,stopped in round 1's detailed route: DRT-1231
 release4-eco-again,3b8d8ac,ECO,8,,,,,,,,,same clone and routed database; neighbours within 25 um cleared; route passed the stop on its third attempt and held 1737 violations for 40 iterations; stopped as not converging
 pin-side-capture-route,3321962,detailed route,8,,-0.476,-1.00,,0,0,,,scratch route of the pin-side placement (six threads; 2 h 03 min); read before any ECO; bank 7 read capture +1.046 ns (fourth release run -0.970); worst now bank 5 fine gate enable -0.48 and sec_chip_held -0.26
 pin-side-capture-eco,f815c4c,ECO,8,,0.062,0.0,0.063,0,0,,,scratch ECO on the pin-side route (six threads; 2 h 14 min); two rounds; no pin without access point; spread below the taps 0.602 ns on the ECO extraction; not taken to sign-off
+fine-gate-enable-grt,f7b0685,global route,8,,-0.138,-0.30,,0,,,,bank register enables ahead of the arbiter; fine gate enables worst +0.188 to +2.886 ns at global route; new worst: root gate enable recovery -0.14 ns (placement); scratch
+sec-chip-select-grt,f7b0685,global route,8,,-0.166,-0.25,,0,,,,scratch with an epoch-last secondary-chip select as well: channel 1 sec_chip_held -0.06 ns, synthesis merged the selects; not kept
