@@ -44,7 +44,7 @@ of 20 in the control draw. The three survivors are listed in
 Changes after the freeze
 ------------------------
 
-The two changes below were made after the freeze, each for the reason given.
+The changes below were made after the freeze, each for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,8 @@ The two changes below were made after the freeze, each for the reason given.
        requests, ahead of the arbiter, in place of the OR of its grants;
        the round-robin arbiter grants one requester whenever any is
        eligible, so the two are equal
-     - the ECO's report on the routed pin-side database: "bank[5].u_bank/
+     - the pin-side routed database read before the ECO (Read capture
+       registers on the pin side): "bank[5].u_bank/
        _455_/GATE (sg13g2_slgcp_1) 10.29 10.77 -0.48 (VIOLATED)", the
        enable of the fine gate of those registers, from the bank reset hold
        through the arbiter
