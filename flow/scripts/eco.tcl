@@ -5,7 +5,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-read_db $::env(RESULTS_DIR)/5_route.odb
+# The ECO starts from the routed database. ECO_INPUT names another
+# database of the results folder and ECO_ROUNDS another count of rounds
+# (a further round on an ECO's own database, for instance).
+set ::eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set ::eco_first [expr {$::eco_input eq "5_route.odb"}]
+read_db $::env(RESULTS_DIR)/$::eco_input
 set ::clock_tree_built 1
 read_sdc $::env(SUNDOWNER_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -507,6 +512,38 @@ proc drive_heavy_nets {round} {
   return $count
 }
 
+# Weak drivers on the failing setup paths take the next larger cell of
+# their footprint. In the fifth release run's second round repair_timing
+# left channel-free packet unit paths 0.15 ns short, through 1x buffers
+# and NAND gates that drive long wires (0.75 and 0.86 ns a stage), and
+# changed only the pins of one gate. A stage of 0.35 ns or more on an
+# output pin of a cell of drive 1 or 2 is resized; its footprint keeps
+# the pins, and the legalization moves it where it grows.
+proc size_weak_drivers {round} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0 -format full
+  set text [sta::redirect_string_end]
+  set resized {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*([0-9.]+)\s+[0-9.]+\s+[\^v]\s+(\S+)/(X|Y)\s+\((sg13g2_\w+?)_([12])\)} $line -> delay inst pin family size]} {
+      continue
+    }
+    if {$delay < 0.35 || [dict exists $resized $inst]} continue
+    set bigger ""
+    foreach candidate [list ${family}_4 ${family}_2] {
+      if {$candidate ne "${family}_$size" && [get_lib_cells -quiet */$candidate] ne ""} {
+        set bigger $candidate
+        break
+      }
+    }
+    if {$bigger eq ""} continue
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
+    dict set resized $inst $bigger
+    utl::info FLW 966 [format "Round %d: %s (%s_%s, %.2f ns) resized to %s" $round $inst $family $size $delay $bigger]
+  }
+  return [dict size $resized]
+}
+
 # One round: repair on the extracted parasitics, legalize the new and
 # resized cells only, take out the wires of every net whose pins
 # changed or moved, and route those nets again. The clock nets with a
@@ -517,6 +554,7 @@ proc eco_round {round placed_before connected_before} {
   global block report route_args electrical_margin
 
   drive_heavy_nets $round
+  size_weak_drivers $round
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
   repair_timing_helper
 
@@ -642,12 +680,12 @@ proc eco_round {round placed_before connected_before} {
 
 # Round one, then a second round on the extraction of the first where
 # timing or the electrical limits still miss.
-set rounds 2
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set placed_before    [placement_state]
   set connected_before [connection_state]
   global_route -start_incremental
-  if {$round == 1} {
+  if {$round == 1 && $::eco_first} {
     clock_adjustments
   }
   drive_slow_sinks $round
