@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the third release run's placed cells by unit (the eight
+The picture shows the fifth release run's placed cells by unit (the eight
 channel engines in their own colours, code fetch in brown, packet unit in
 olive, clock tree, BIST and other shared logic in grey), the nine SRAMs in
 the north and the pad ring, with the supply grid and fill left out
@@ -20,40 +20,43 @@ the north and the pad ring, with the supply grid and fill left out
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the third
-release run (`runs/release3.rst`): one `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit 4dc0662 on an empty build folder, 5 h 31 min, with
-nothing restarted or reused. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed; failed: clocks`, with the figures written by `--record` into `runs/signoff.csv`. The design is not signed off: sign-off's clock slew fails on three register clock pins (154.73 ps against 150 ps at the typical corner), and the project's clock insertion script fails on the arrival spread.
+figure and the run that gave it. The release figures come from the fifth
+release run (`runs/release5.rst`): one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of commit f815c4c on an empty build folder, started at
+20:58 UTC, with nothing restarted or reused. At this commit its sign-off had not yet written a verdict: LVS and the goals were still running, and every other group had passed except slack. The design is
+not signed off: setup misses by 0.149 ns at the slow corner in `func` on
+nine packet unit endpoints (sign-off's slack group), and the project's clock
+insertion script fails on the arrival spread.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met; func +0.091 ns slow, +2.388 typical, +2.930 fast; shift and capture +1.747 slow | third release, `signoff` slack |
-| hold, every mode and corner | >= 0 | met; +0.043 ns fast (func), +0.137 typical, +0.223 slow | third release, `signoff` slack |
-| slew, capacitance, fanout | no miss | none: electrical passes 28 of 28 items | third release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | 154.73 ps at 3 of 13,298 register clock pins (channel 5 window queue), missed | third release, `signoff` clocks (failed) |
-| port skew | <= 1.2 ns | met (the other 18 clock items pass) | third release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface, worst hold +0.043 ns (host transmit, fast) | third release, port slack script |
-| core clock insertion from the pad | <= 3.5 ns | 3.479 ns slow (maximum RC), 2.276 ns typical, 1.570 ns fast, extracted, every mode: met, 21 ps under | third release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.711 ns slow (2.768 to 3.479 ns), 0.498 typical, 0.380 fast: missed at slow | third release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.7% (3.651 of 37.590 mW) | third release, power script |
-| four-channel standard-cell power | <= 60% of full load | 57.9% (21.780 of 37.590 mW) | third release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.03%, VSS 0.59% | third release, IR script |
-| flops behind clock gates | >= 95% | 97.82% | third release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST on all nine banks (45.5 us), selects equal to reads plus writes on every bank, no unknown after reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | third release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | third release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922, and every kept dump counts exactly the samples delivered in its period | bench `+test=workload` |
-| starting core utilization | 52% | 52.09% at floorplan | third release, utilization script |
-| global route | no overflow | none | third release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 34 min on eight threads) and after the ECO; sign-off routing passes | third release, routing stage, ECO and `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3), LVS 21 of 21 items | third release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 19 of 20 in the second release run; the third passes with the same three survivors | second and third release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches (second release run; the third passes on the same RTL and bench) | second and third release, `signoff` coverage |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | missed in func at slow: -0.149 ns (9 of 28,296 endpoints, decoder `command_fields[40]` to packet buffer `base`; TNS -1.148 ns in the ECO's report); func +2.357 typical, +2.911 fast; shift and capture +1.674 slow, +4.882 typical, +6.477 fast | fifth release, `signoff` slack (failed) |
+| hold, every mode and corner | >= 0 | met; func +0.255 slow, +0.144 typical, +0.016 fast; shift and capture +0.255, +0.144, +0.077 | fifth release, `signoff` timing reports |
+| slew, capacitance, fanout | no miss | none: electrical passes 28 of 28 items | fifth release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: clocks passes 21 of 21 items (the third release run read 154.73 ps at 3 pins) | fifth release, `signoff` clocks |
+| port skew | <= 1.2 ns | met | fifth release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | not run on the fifth release run; met on every interface in the third (worst hold +0.043 ns, host transmit, fast) | third release, port slack script |
+| core clock insertion from the pad | <= 3.5 ns | 3.362 ns slow (maximum RC), 2.182 ns typical, 1.493 ns fast, extracted, every mode: met, 138 ps under | fifth release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.644 ns slow, 0.442 typical, 0.320 fast: missed at slow | fifth release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.8% (3.651 of 37.410 mW) | fifth release, power script |
+| four-channel standard-cell power | <= 60% of full load | 58.0% (21.690 of 37.410 mW) | fifth release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.53% | fifth release, IR script |
+| flops behind clock gates | >= 95% | 97.82% | fifth release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | fifth release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | fifth release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922; 31 of 31 dumps bit-exact, each counting exactly the samples delivered in its period | fifth release, bench `+test=workload` |
+| starting core utilization | 52% | 52.09% at floorplan | fifth release, utilization script |
+| global route | no overflow | none (19.91% usage) | fifth release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 46 min on eight threads) and after the ECO; sign-off routing passes | fifth release, routing stage, ECO and `signoff` routing |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS still running at this commit | fifth release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | passes with the same three survivors as the third release run | fifth release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | passes (3 of 3 items); 99.81% lines and 99.83% branches in the second release run on the same bench | fifth release, `signoff` coverage |
 
-The fourth release run (`runs/release4.rst`, one `make signoff` in a fresh
-clone of commit 7fce14b on an empty build folder) stopped in the ECO after
-2 h 47 min, when its detailed route met a pin without access point on four
-neighbouring SRAM pins in turn, and gave no verdict; the table keeps the third
-run's figures.
+The third release run (`runs/release3.rst`, commit 4dc0662) failed only on
+clock slew (154.73 ps at three register clock pins), with setup met at
++0.091 ns, an insertion of 3.479 ns and a spread of 0.711 ns. The fourth
+release run (`runs/release4.rst`, commit 7fce14b) stopped in the ECO after
+2 h 47 min on a pin without access point and gave no verdict.
 
 The second release run (`runs/release2.rst`, commits e0099c9 to 4f3ca48, not
 one command) ended in `SIGNOFF OPEN` on four capacitance pins, with an
@@ -89,9 +92,10 @@ Yosys, Verilator, Icarus Verilog and KLayout. Only `SIGNOFF PASS` from
 
 ## Status
 
-RTL: the freeze of commit 3d9ee40 with two recorded changes (bit 0 of the
-wipe-off registers is a constant, and a stop at a commit epoch keeps the
-staged set), `runs/rtl_freeze.rst`. Outline: a core of 2,312.64 x 2,313.36 um
+RTL: the freeze of commit 3d9ee40 with three recorded changes (bit 0 of the
+wipe-off registers is a constant, a stop at a commit epoch keeps the
+staged set, and, after the fifth release run, the bank register enables
+ahead of the arbiter), `runs/rtl_freeze.rst`. Outline: a core of 2,312.64 x 2,313.36 um
 and a die of 3,115 x 3,115 um (9.70 mm2).
 
 Closed since the first full pass:
@@ -132,46 +136,56 @@ Closed by the third release run:
 - `make signoff` ran as one command from a clean checkout on an empty build
   folder (5 h 31 min).
 
-Committed after the third release run, not yet through a full run to
+Closed by the fifth release run (`runs/release5.rst`):
+
+- Clock slew: the ECO's slow-sink limit of 0.17 ns (commit f0d330a) gave
+  the one clock net over it two drivers; sign-off's clocks group passes 21
+  of 21 items.
+- Read capture registers and bypass multiplexers on their macro's pin side
+  after global placement (commit 3321962, `runs/read_capture_side.rst`):
+  no read capture path is among the misses before the ECO.
+- Insertion margin: 3.362 ns at the slow corner, 138 ps under 3.5 ns.
+- The ECO's route no longer runs a second detailed route in the session of
+  a stopped one: a pin without access point is listed and the ECO runs
+  again in a new session (commit f815c4c, `runs/eco_stage.rst`, section 9).
+  Neither the fifth release run nor the pin-side scratch ECO met such a pin,
+  so the restart has run only with a stand-in router stop.
+
+Committed after the fifth release run, not yet through a full run to
 sign-off:
 
-- ECO slow-sink limit 0.17 ns in every round (commit f0d330a), for the clock
-  slew miss. The fourth release run's ECO found one such clock net in its
-  first round and gave it two drivers, but the run stopped before sign-off.
-- A pin without access point in the ECO's route clears the nets on its
-  neighbours within 25 um, up to eight attempts (commit 3b8d8ac): the fourth
-  release run stopped on four neighbouring SRAM pins in turn. Run again on
-  that run's routed database, the route got past the stop on its third
-  attempt but then held 1,737 violations over the whole core for 40
-  iterations and was stopped (`runs/release4.rst`); the cause is open.
-- Read capture registers and bypass multiplexers on their macro's pin side
-  after global placement (commit 3321962, `runs/read_capture_side.rst`): at
-  global route the worst setup goes from -0.350 to +0.154 ns at the slow
-  corner; routed, before the ECO, from -0.970 to -0.476 ns (bank 7's read
-  capture from -0.970 to +1.046 ns), with bank 5's fine gate enable and the
-  secondary-chip select paths still short.
-- The spread below the taps in the ECO's report, and a clock lift on the
-  extracted arrivals as an option that is off (`ECO_CLOCK_LIFT=1`, commit
-  1c00df2; `runs/clock_tree.rst`, Spread balanced on extracted wires).
+- ECO: weak drivers on the failing setup paths take the next larger cell of
+  their footprint in every round (commit 01d1785). On the fifth release
+  run's ECO database and extraction, the seven cells of 0.35 ns or more on
+  the failing packet unit paths, resized, give +0.070 ns before any
+  reroute. One further ECO round with it on that database, run by hand outside `make` (ECO_INPUT and ECO_ROUNDS=1), met setup at +0.070 ns (slow) and hold at +0.067 ns (fast), with no router marker or antenna net; its final layout and sign-off were running at this commit.
+- RTL: each bank's grant and macro-input register enables take the OR of
+  the eligible requests ahead of the arbiter (commit f7b0685,
+  `runs/rtl_freeze.rst`): at global route the worst fine gate enable goes
+  from +0.19 to +2.89 ns at the slow corner; the whole design reads
+  -0.138 ns there, on root gate enable recovery paths that placement moved.
+  `signoff run --only lock,design,bench,coverage,mutants` passes with it,
+  but control mutant 103 (`pending` stuck at 1 in ``issue``, code_window.v
+  line 141), judged equivalent in the fifth release run, survives there.
+- Scan chains: a chain whose last branch has no flop with a reset ends at
+  its last flop that has one (commit f7b0685).
 
 Open:
 
-- The ECO's route after a stop on a pin without access point does not
-  converge (fourth release run); no release run has passed the ECO since
-  the third.
-- Sign-off: no `SIGNOFF PASS`. The third release run fails on clock slew at
-  the typical corner (three register clock pins of channel 5's window queue
-  at 154.73 ps against 150 ps; sign-off's clocks group); the fix above has
-  not reached sign-off.
-- Arrival spread below the taps: 0.711 ns at the slow corner against the
+- Sign-off: no `SIGNOFF PASS`. The fifth release run misses setup at the
+  slow corner in `func` by 0.149 ns on nine packet unit endpoints, where the
+  ECO's repair left 1x cells driving long wires.
+- Arrival spread below the taps: 0.644 ns at the slow corner against the
   skew budget of 0.5 ns (in `signoff/pending`, with four attempts).
-- Setup on the routed database before the ECO: -0.582 ns (third run) and
-  -0.970 ns (fourth run) at the slow corner, on bank 7's read capture and
-  channel 3's `sec_chip_held`; the ECO met it in the third run, but the
-  target asks for WNS >= 0 before the ECO. With the pin-side capture above,
-  a scratch route reads -0.476 ns (bank 5's fine gate enable).
-- Insertion margin: 21 ps under 3.5 ns, against the 0.2 ns aimed at.
+- Setup on the routed database before the ECO: -0.383 ns at the slow corner
+  in the fifth release run (bank 5's and 7's fine gate enables, channel 5's
+  and 3's `sec_chip_held`); the target asks for WNS >= 0 before the ECO.
+  The RTL change above meets the first class at global route; the second
+  is open.
+- The project's clock slew script finds no clock-path slew limit in the
+  SDC and judges nothing (NOTE lines); sign-off's clocks group judges clock
+  slew at 150 ps.
 - Surviving mutants, with their reasons (`signoff/pending`).
 
-Figures in this README come from the third release run at commit 4dc0662
+Figures in this README come from the fifth release run at commit f815c4c
 unless a row names another run.
