@@ -297,5 +297,5 @@ routed database, 22 nets found round bank 5's ``A_DOUT[4]``, a name that
 is on no net reported by FLW-0965), and the flow rule's loop with a
 stand-in flow (stop, stop, then pass: three runs, two stop logs; four
 stops: the rule fails). Not yet exercised: a real DRT-1231 in a run of
-the ECO, since neither the pin-side scratch ECO nor, so far, the fifth
-release run met one.
+the ECO, since neither the pin-side scratch ECO nor the fifth release
+run met one.
