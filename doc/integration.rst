@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-third release run's final database with each corner's extraction at its RC
-corner (Third release run).
+fifth release run's final database with each corner's extraction at its RC
+corner (Fifth release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,38 +441,38 @@ corner (Third release run).
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.156
-     - 0.203
+     - 10.174
+     - 0.211
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 7.964
-     - 0.260
+     - 7.873
+     - 0.241
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.291
-     - 0.043
+     - 7.145
+     - 0.015
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
      - 8.695 ns maximum delay to the first synchronizer stage, no hold
-     - 2.494
+     - 2.458
      - none
    * - scan inputs, shift and capture
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 23.038
-     - 0.088
+     - 22.097
+     - 0.112
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 20.891
-     - 2.909
+     - 21.012
+     - 2.889
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -621,9 +621,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the third
+The figures below come from the power and IR scripts run on the fifth
 release run's final netlist with the slow-corner extraction at maximum RC
-(Third release run). Power is in mW, and the ratio is the standard cells'
+(Fifth release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -638,26 +638,26 @@ power over their full-load power.
      - VDD drop
      - VSS drop
    * - full load
-     - 37.59
+     - 37.41
      - 0.025
      - 8.41
      - 100%
-     - 8.88 mV (0.82%)
-     - 5.11 mV (0.47%)
+     - 8.97 mV (0.83%)
+     - 4.57 mV (0.42%)
    * - four channels
-     - 21.78
+     - 21.69
      - 0.024
      - 7.39
-     - 57.9% (60% max)
-     - 5.58 mV (0.52%)
-     - 4.23 mV (0.39%)
+     - 58.0% (60% max)
+     - 5.42 mV (0.50%)
+     - 3.61 mV (0.34%)
    * - idle
      - 3.65
      - 0.024
      - 6.38
-     - 9.7% (15% max)
-     - 1.70 mV (0.16%)
-     - 1.03 mV (0.10%)
+     - 9.8% (15% max)
+     - 1.74 mV (0.16%)
+     - 0.74 mV (0.07%)
    * - 1.25 x full load
      -
      -
@@ -733,13 +733,14 @@ views.
 Limitations and open items
 ==========================
 
-The part is not signed off. The open items below are those that the third
-release run (Third release run) left, with their figures, and each must be
-closed or accepted before the part is released. Setup and hold are met in
-every mode and at every corner at sign-off, and electrical, routing, DRC,
-LVS, parasitics and port skew pass; the core clock insertion is 3.479 ns at
-the slow corner with maximum RC (2.276 ns typical, 1.570 ns fast), within
-the specification's 3.5 ns.
+The part is not signed off. The open items below are those that the fifth
+release run (Fifth release run) left, with their figures, and each must be
+closed or accepted before the part is released. Hold is met in every mode
+and at every corner, setup in every mode and corner but one, and
+electrical, clocks (clock slew and port skew), routing, DRC, parasitics and
+IR pass; the core clock insertion is 3.362 ns at the slow corner with
+maximum RC (2.182 ns typical, 1.493 ns fast), within the specification's
+3.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -748,13 +749,14 @@ the specification's 3.5 ns.
    * - Item
      - Figure
      - Effect on the receiving chip
-   * - clock slew
-     - 154.73 ps at the typical corner against 150 ps, at three register
-       clock pins of channel 5's window queue
-     - none at the pins; those registers run 5 ps outside the clock slew
-       limit
+   * - core clock setup
+     - -0.149 ns at the slow corner in functional mode, on nine packet unit
+       registers (decoder command fields to the packet buffer's base
+       registers); +2.357 ns typical and +2.911 ns fast
+     - at the slow corner the part holds timing to about 113 MHz (8.844
+       ns), not 115 MHz; at the typical and fast corners it meets 115 MHz
    * - clock arrival spread
-     - 0.711 ns below the taps at the slow corner against a budget of 0.5 ns
+     - 0.644 ns below the taps at the slow corner against a budget of 0.5 ns
      - none at the pins; it costs hold buffers inside the part
 
 Two mutants survive in the verification (a stuck receive flag that only

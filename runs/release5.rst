@@ -200,6 +200,9 @@ Project scripts
        script's bad-input self-test failing as it should
    * - bench workload
      - 40.922 Msps; 31 of 31 dumps bit-exact, 0 lost
+   * - port slack (``make port-slack``, run afterwards in the same clone)
+     - every interface met; worst hold +0.015 ns (host transmit, fast),
+       worst setup +2.458 ns (resets, slow)
 
 ``make signoff`` exits non-zero: the clock insertion script fails on the
 spread, and sign-off fails on slack.

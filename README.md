@@ -35,7 +35,7 @@ insertion script fails on the arrival spread.
 | slew, capacitance, fanout | no miss | none: electrical passes 28 of 28 items | fifth release, `signoff` electrical |
 | clock slew at the typical corner | <= 150 ps | met: clocks passes 21 of 21 items (the third release run read 154.73 ps at 3 pins) | fifth release, `signoff` clocks |
 | port skew | <= 1.2 ns | met | fifth release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | not run on the fifth release run; met on every interface in the third (worst hold +0.043 ns, host transmit, fast) | third release, port slack script |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.015 ns (host transmit, fast), worst setup +2.458 ns (resets, slow) | fifth release, port slack script (`make port-slack`, run afterwards in the same clone) |
 | core clock insertion from the pad | <= 3.5 ns | 3.362 ns slow (maximum RC), 2.182 ns typical, 1.493 ns fast, extracted, every mode: met, 138 ps under | fifth release, clock insertion script |
 | arrival spread below the taps | 0.5 ns skew budget | 0.644 ns slow, 0.442 typical, 0.320 fast: missed at slow | fifth release, clock insertion script |
 | idle standard-cell power | <= 15% of full load | 9.8% (3.651 of 37.410 mW) | fifth release, power script |
