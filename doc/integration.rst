@@ -737,8 +737,8 @@ The part is not signed off. The open items below are those that the fifth
 release run (Fifth release run) left, with their figures, and each must be
 closed or accepted before the part is released. Hold is met in every mode
 and at every corner, setup in every mode and corner but one, and
-electrical, clocks (clock slew and port skew), routing, DRC, parasitics and
-IR pass; the core clock insertion is 3.362 ns at the slow corner with
+electrical, clocks (clock slew and port skew), routing, DRC, LVS,
+parasitics and IR pass; the core clock insertion is 3.362 ns at the slow corner with
 maximum RC (2.182 ns typical, 1.493 ns fast), within the specification's
 3.5 ns.
 

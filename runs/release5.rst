@@ -42,8 +42,8 @@ Stage times
      - 01:28:03
      - 17 min 27 s
    * - sign-off and the project's scripts
-     - running at this commit
-     - 
+     - 03:05:29
+     - 1 h 37 min 26 s
 
 Tree stage
 ----------
@@ -119,14 +119,19 @@ Sign-off
    PASS  drc          3 of 3 items passed, 2721 s
    PASS  routing      5 of 5 items passed, 2984 s
    PASS  ir           2 of 2 items passed, 2713 s
-   (lvs and goals still running at this commit)
+   PASS  lvs          21 of 21 items passed, 5839 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=9.7032e+06 core_area_um2=5.35e+06 cell_area_um2=1.8062e+06 wire_length_um=8.1537e+06 power_mw=45.968 period_ns=8.695
+            setup_slack_ns=-0.14891 hold_slack_ns=0.015463 ...
+   SIGNOFF FAIL sundowner (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
 
 Sign-off's slack equals the ECO's own figure (-0.149 ns), on the same
 packet unit paths. The clocks group, which failed the third release run on
-clock slew, passes. Every other group listed passed: lock, design, size,
+clock slew, passes. Every other group passed: lock, design, size,
 bench, structure, antenna, coverage, equiv, placement, crossings,
-parasitics, corners, macros, power, grid, gatesim, exceptions, constrained
-and sdc.
+parasitics, corners, macros, power, grid, gatesim, exceptions, constrained,
+sdc, ir, drc, routing, lvs and goals. The figures were written to
+``runs/signoff.csv`` by ``--record`` and copied from the clone.
 
 Worst slack per mode and corner, from sign-off's timing reports (ns):
 
@@ -146,7 +151,7 @@ Worst slack per mode and corner, from sign-off's timing reports (ns):
      - +2.911
      - +0.255
      - +0.144
-     - +0.016
+     - +0.015
    * - shift
      - +1.674
      - +4.882
@@ -210,4 +215,5 @@ spread, and sign-off fails on slack.
 Wall time
 ---------
 
-The run had not ended at this commit.
+From 20:58:38 to 03:05:29 UTC: 6 h 06 min 50 s (``/usr/bin/time``), peak
+resident memory 15.1 GB. ``make signoff`` exited with status 2.

@@ -6,16 +6,16 @@ sundowner,bench_full_load_start_ns,146908
 sundowner,bench_idle_end_ns,340948
 sundowner,bench_idle_start_ns,300948
 sundowner,bench_sample_msps,40.922
-sundowner,cell_area_um2,1.80534e+06
+sundowner,cell_area_um2,1.8062e+06
 sundowner,core_area_um2,5.34997e+06
 sundowner,die_area_um2,9.70322e+06
 sundowner,excepted_endpoints,129
 sundowner,exceptions,17
-sundowner,hold_slack_ns,0.042917
+sundowner,hold_slack_ns,0.015463
 sundowner,max_delays_ns,8.695
 sundowner,period_ns,8.695
-sundowner,power_mw,46.1723
-sundowner,setup_slack_ns,0.091152
+sundowner,power_mw,45.9682
+sundowner,setup_slack_ns,-0.148905
 sundowner,synth_cells,77102
-sundowner,timed_endpoints,101644
-sundowner,wire_length_um,8.23131e+06
+sundowner,timed_endpoints,101641
+sundowner,wire_length_um,8.15372e+06

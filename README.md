@@ -23,7 +23,7 @@ The table gives each target of the requirements against the latest measured
 figure and the run that gave it. The release figures come from the fifth
 release run (`runs/release5.rst`): one `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone of commit f815c4c on an empty build folder, started at
-20:58 UTC, with nothing restarted or reused. At this commit its sign-off had not yet written a verdict: LVS and the goals were still running, and every other group had passed except slack. The design is
+20:58 UTC, 6 h 07 min, with nothing restarted or reused. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed; failed: slack`, with the figures written by `--record` into `runs/signoff.csv`. The design is
 not signed off: setup misses by 0.149 ns at the slow corner in `func` on
 nine packet unit endpoints (sign-off's slack group), and the project's clock
 insertion script fails on the arrival spread.
@@ -31,7 +31,7 @@ insertion script fails on the arrival spread.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, every mode and corner | 8.695 ns, WNS >= 0 | missed in func at slow: -0.149 ns (9 of 28,296 endpoints, decoder `command_fields[40]` to packet buffer `base`; TNS -1.148 ns in the ECO's report); func +2.357 typical, +2.911 fast; shift and capture +1.674 slow, +4.882 typical, +6.477 fast | fifth release, `signoff` slack (failed) |
-| hold, every mode and corner | >= 0 | met; func +0.255 slow, +0.144 typical, +0.016 fast; shift and capture +0.255, +0.144, +0.077 | fifth release, `signoff` timing reports |
+| hold, every mode and corner | >= 0 | met; func +0.255 slow, +0.144 typical, +0.015 fast; shift and capture +0.255, +0.144, +0.077 | fifth release, `signoff` timing reports |
 | slew, capacitance, fanout | no miss | none: electrical passes 28 of 28 items | fifth release, `signoff` electrical |
 | clock slew at the typical corner | <= 150 ps | met: clocks passes 21 of 21 items (the third release run read 154.73 ps at 3 pins) | fifth release, `signoff` clocks |
 | port skew | <= 1.2 ns | met | fifth release, `signoff` clocks |
@@ -48,7 +48,7 @@ insertion script fails on the arrival spread.
 | starting core utilization | 52% | 52.09% at floorplan | fifth release, utilization script |
 | global route | no overflow | none (19.91% usage) | fifth release, global route |
 | detailed route | no marker | 0 at the routing stage (1 h 46 min on eight threads) and after the ECO; sign-off routing passes | fifth release, routing stage, ECO and `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS still running at this commit | fifth release, `signoff` drc and lvs |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | fifth release, `signoff` drc and lvs |
 | mutants caught | 26 of 30, 14 of 20 control | passes with the same three survivors as the third release run | fifth release, `signoff` mutants |
 | RTL coverage | 90% lines and branches | passes (3 of 3 items); 99.81% lines and 99.83% branches in the second release run on the same bench | fifth release, `signoff` coverage |
 
