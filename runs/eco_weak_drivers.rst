@@ -98,7 +98,17 @@ Sign-off on the trial (started 02:51 UTC):
    PASS  electrical   28 of 28 items passed, 890 s
    PASS  drc          3 of 3 items passed, 3112 s
    PASS  routing      5 of 5 items passed, 2917 s
-   (lvs and goals still running at this commit)
+   PASS  lvs          21 of 21 items passed, 4822 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... cell_area_um2=1.8064e+06 power_mw=45.968 setup_slack_ns=0.069838 hold_slack_ns=0.015463 ...
+   SIGNOFF PASS sundowner: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` on the trial took 1 h 40 min and exited with status 2: the
+project's clock insertion script fails on the spread (0.644 ns), as in the
+fifth release run. The sign-off verdict belongs to a build with a hand
+step (the ECO stage's stamp and database set by hand) and to a clone whose
+tree was commit f815c4c with the ECO script of commit 01d1785; it is not
+the release verdict, which stays the fifth release run's.
 
 Worst slack per mode and corner, from sign-off's timing reports on the
 trial (ns):
@@ -119,7 +129,7 @@ trial (ns):
      - +2.918
      - +0.257
      - +0.144
-     - +0.016
+     - +0.015
    * - shift
      - +1.674
      - +4.881
@@ -162,7 +172,10 @@ with 0 mismatches.
      - +0.070 ns
    * - sign-off hold WNS, fast, ``func``
      - +0.015 ns
-     - +0.016 ns
+     - +0.015 ns
+   * - sign-off verdict
+     - SIGNOFF FAIL (slack)
+     - SIGNOFF PASS (30 passed)
    * - insertion / spread, slow
      - 3.362 / 0.644 ns
      - 3.361 / 0.644 ns

@@ -46,4 +46,4 @@ sec-chip-select-grt,f7b0685,global route,8,,-0.166,-0.25,,0,,,,scratch with an e
 release5-route,f815c4c,detailed route,8,,-0.383,-0.990,-0.195,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 46 min on eight threads; 1 antenna net (clock trunk of the host transmit buffer)
 release5-eco,f815c4c,ECO,8,,-0.149,-1.148,0.077,0,0,,,two rounds in 2 h 01 min; 23 drivers buffered; 1 clock net with 2 drivers; 337 + 114 hold buffers; packet unit paths left 0.149 ns short; spread 0.644 ns
 release5-signoff,f815c4c,final,8,,-0.149,,0.015,0,0,1.806,52.09,SIGNOFF FAIL (28 passed; slack failed: func slow -0.149 ns on 9 packet unit endpoints); clocks and electrical pass; insertion 3.362 ns slow; spread 0.644 ns (own script fails); 6 h 07 min
-eco-weak-drivers-trial,01d1785,ECO,8,,0.070,0.0,0.016,0,0,,,one further ECO round on the fifth release ECO database by hand (six threads; 1 h 10 min); 7 weak drivers resized; sign-off slack 63 of 63 on the trial layout; not a release run
+eco-weak-drivers-trial,01d1785,ECO,8,,0.070,0.0,0.015,0,0,1.806,52.09,one further ECO round on the fifth release ECO database by hand (six threads; 1 h 10 min); 7 weak drivers resized; SIGNOFF PASS (30 passed) on the trial layout; own spread script fails (0.644 ns); hand step; not a release run

@@ -158,7 +158,7 @@ sign-off:
   their footprint in every round (commit 01d1785). On the fifth release
   run's ECO database and extraction, the seven cells of 0.35 ns or more on
   the failing packet unit paths, resized, give +0.070 ns before any
-  reroute. One further ECO round with it on that database, run by hand outside `make` (ECO_INPUT and ECO_ROUNDS=1), met setup at +0.070 ns (slow) and hold at +0.067 ns (fast), with no router marker or antenna net; on its final layout sign-off's slack passes (63 of 63 items, +0.070 ns func slow), with clocks, electrical, DRC and routing passing and LVS still running at this commit (`runs/eco_weak_drivers.rst`). This is a trial with a hand step, not a release run.
+  reroute. One further ECO round with it on that database, run by hand outside `make` (ECO_INPUT and ECO_ROUNDS=1), met setup at +0.070 ns (slow) and hold at +0.067 ns (fast), with no router marker or antenna net; on its final layout sign-off ended in `SIGNOFF PASS sundowner: 30 passed` (+0.070 ns func slow setup, +0.015 ns fast hold), while the project's clock insertion script still fails on the spread (0.644 ns) (`runs/eco_weak_drivers.rst`). This is a trial with a hand step (the ECO stage's stamp and database set by hand), not a release run, and the release verdict stays the fifth run's.
 - RTL: each bank's grant and macro-input register enables take the OR of
   the eligible requests ahead of the arbiter (commit f7b0685,
   `runs/rtl_freeze.rst`): at global route the worst fine gate enable goes
