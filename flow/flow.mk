@@ -105,10 +105,12 @@ $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha1 $(FLOW_BUILD)/place/pla
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # Routing and the ECO, whose detailed routes take most of their time,
-# run on eight threads whatever the caller sets, and the detailed route
+# run on twelve threads whatever the caller sets (a fixed count, since
+# the router's result follows it; twelve leave three cores to the rest
+# of the machine), and the detailed route
 # starts only from a global route without overflow, which the global
 # router itself refuses to write.
-$(FLOW_BUILD)/route/grouted.odb $(FLOW_BUILD)/route/routed.odb $(FLOW_BUILD)/eco/eco.odb: private override FLOW_THREADS = 8
+$(FLOW_BUILD)/route/grouted.odb $(FLOW_BUILD)/route/routed.odb $(FLOW_BUILD)/eco/eco.odb: private override FLOW_THREADS = 12
 
 $(FLOW_BUILD)/route/grouted.odb: $(FLOW_BUILD)/route/inputs.sha1 $(FLOW_BUILD)/cts/cts.odb
 	$(FLOW_ORFS) do-5_1_grt
