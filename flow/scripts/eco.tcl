@@ -512,6 +512,84 @@ proc drive_heavy_nets {round} {
   return $count
 }
 
+# Core nets over the kit's Liberty fanout limit of 8 have their loads
+# split by location into groups of at most 8, each behind a 4x buffer
+# at the group's centre, until the driver keeps the limit. In the sixth
+# release run two SRAM input channel mouths drove 15 group buffers
+# each, through a wire buffer that repair had added, since the SRAM
+# input trees buffered all of a channel's groups from one mouth buffer.
+# Antenna diodes count as capacitance and not as fanout, as at
+# sign-off, and stay on the net. Pads and macros are judged against
+# their own entries, and nets that reach a clock pin are the tree's.
+proc fanout_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match -nocase *antenna* [$master getName]]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc core_fanout_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+    if {[llength [fanout_loads $net]] > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc split_high_fanout {round} {
+  set limit 8
+  set count 0
+  foreach net [core_fanout_nets $limit] {
+    set name  [$net getName]
+    set total [llength [fanout_loads $net]]
+    set loads {}
+    foreach iterm [fanout_loads $net] {
+      set box [$iterm getBBox]
+      lappend loads [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    while {[llength $loads] > $limit} {
+      set groups [expr {min($limit, ([llength $loads] + $limit - 1) / $limit)}]
+      set xs [lmap load $loads { lindex $load 0 }]
+      set ys [lmap load $loads { lindex $load 1 }]
+      set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $loads]
+      set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+      set next {}
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        if {[llength $group] == 1} {
+          lappend next [lindex $group 0]
+          continue
+        }
+        set x [expr {([tcl::mathfunc::min {*}[lmap load $group { lindex $load 0 }]] + [tcl::mathfunc::max {*}[lmap load $group { lindex $load 0 }]]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}[lmap load $group { lindex $load 1 }]] + [tcl::mathfunc::max {*}[lmap load $group { lindex $load 1 }]]) / 2}]
+        incr count
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $group 0 2]] \
+          -load_pins [lmap load $group { lindex $load 2 }] -location [list $x $y] \
+          -buffer_name eco_fanout_${round}_$count -net_name eco_fanout_net_${round}_$count]
+        lappend next [list $x $y [get_pins [get_full_name $buffer]/A]]
+      }
+      set loads $next
+    }
+    utl::info FLW 967 [format "Round %d: %s drove %d loads, split into groups of at most %d" $round $name $total $limit]
+  }
+  return $count
+}
+
 # Weak drivers on the failing setup paths take the next larger cell of
 # their footprint. In the fifth release run's second round repair_timing
 # left channel-free packet unit paths 0.15 ns short, through 1x buffers
@@ -554,6 +632,7 @@ proc eco_round {round placed_before connected_before} {
   global block report route_args electrical_margin
 
   drive_heavy_nets $round
+  split_high_fanout $round
   size_weak_drivers $round
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
   repair_timing_helper
@@ -701,7 +780,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set after [measure round$round $drc_file]
   reports round$round
   restore_wires $copies
-  set misses [expr {[core_electrical_misses] + [dict size [slow_clock_sinks]]}]
+  set misses [expr {[core_electrical_misses] + [dict size [slow_clock_sinks]] + [llength [core_fanout_nets 8]]}]
   # With the lift on, the spread counts as a miss above the skew budget
   # less a margin for the last route and the sign-off extraction.
   if {$::clock_lift_on && [dict get $after spread] > $::lift_spread_limit_ns} {
