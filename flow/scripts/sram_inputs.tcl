@@ -170,6 +170,7 @@ proc split_along_channel {pins count span} {
 set mouth_count 0
 set stack_count 0
 set group_count 0
+set run_count   0
 set trunk_count 0
 foreach name $shared {
   set net [$block findNet $name]
@@ -189,10 +190,27 @@ foreach name $shared {
     foreach group [split_along_channel $pins $group_size $group_span_um] {
       set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
       set group_pins [lmap entry $group { lindex $entry 1 }]
-      lappend inputs [buffer_loads $group_cell $group_pins [list $x $y] sram_group]
+      lappend inputs [list $x [buffer_loads $group_cell $group_pins [list $x $y] sram_group]]
       incr group_count
     }
-    set pins $inputs
+    # The mouth keeps the fanout limit too. A channel with more groups
+    # than that (in the sixth release run two channels had 15, and a
+    # buffer that repair put after the mouth drove them all) gets a
+    # level of buffers along the channel, one for each run of
+    # neighbouring groups.
+    while {[llength $inputs] > $group_size} {
+      set runs   [expr {([llength $inputs] + $group_size - 1) / $group_size}]
+      set size   [expr {([llength $inputs] + $runs - 1) / $runs}]
+      set sorted [lsort -real -index 0 $inputs]
+      set inputs {}
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set run [lrange $sorted $first [expr {$first + $size - 1}]]
+        set x   [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
+        lappend inputs [list $x [buffer_loads $group_cell [lmap entry $run { lindex $entry 1 }] [list $x $y] sram_run]]
+        incr run_count
+      }
+    }
+    set pins [lmap entry $inputs { lindex $entry 1 }]
     set x [expr {$side eq "west" ? $west_edge + $inset_um : $east_edge - $inset_um}]
     dict lappend stacks $side [list [buffer_loads $mouth_cell $pins [list $x $y] sram_mouth] $y]
     incr mouth_count
@@ -229,7 +247,7 @@ foreach name $shared {
 }
 
 utl::info FLW 970 "SRAM inputs: [llength $shared] shared signals, $removed old buffers removed,\
- $group_count group, $mouth_count channel, $stack_count stack and $trunk_count trunk buffers"
+ $group_count group, $run_count run, $mouth_count channel, $stack_count stack and $trunk_count trunk buffers"
 
 # ------------------------------------------------------------------
 # Remaining slow pins
