@@ -47,3 +47,7 @@ release5-route,f815c4c,detailed route,8,,-0.383,-0.990,-0.195,0,0,,,one make sig
 release5-eco,f815c4c,ECO,8,,-0.149,-1.148,0.077,0,0,,,two rounds in 2 h 01 min; 23 drivers buffered; 1 clock net with 2 drivers; 337 + 114 hold buffers; packet unit paths left 0.149 ns short; spread 0.644 ns
 release5-signoff,f815c4c,final,8,,-0.149,,0.015,0,0,1.806,52.09,SIGNOFF FAIL (28 passed; slack failed: func slow -0.149 ns on 9 packet unit endpoints); clocks and electrical pass; insertion 3.362 ns slow; spread 0.644 ns (own script fails); 6 h 07 min
 eco-weak-drivers-trial,01d1785,ECO,8,,0.070,0.0,0.015,0,0,1.806,52.09,one further ECO round on the fifth release ECO database by hand (six threads; 1 h 10 min); 7 weak drivers resized; SIGNOFF PASS (30 passed) on the trial layout; own spread script fails (0.644 ns); hand step; not a release run
+release6-route,4271aeb,detailed route,8,,-0.018,-0.038,-0.167,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 25 min on twelve threads; 1 antenna net; setup miss only core reset synchronizer to chan_enable[1]
+release6-eco,4271aeb,ECO,8,,0.049,0.0,0.018,0,0,,,one round in 37 min; 360 hold buffers; spread 0.717 ns
+release6-signoff,4271aeb,final,8,,,,,0,,,52.06,no verdict: disk full during sign-off; 16 groups printed; slack 63 of 63 pass; electrical fails on fanout (2 SRAM input mouth nets of 15); insertion 3.457 ns slow; spread 0.717 ns (own script fails); 3 h 54 min
+cts-sram-runs,85689ea,tree stage,8,,0.080,0.0,,,,,,sixth run's placement; channel mouths within fanout 8 (8 run buffers); 0 core nets over 8 loads (2 before); same repair figures
