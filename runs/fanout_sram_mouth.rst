@@ -50,7 +50,7 @@ Fix
   the sixth run's placement (a scratch build, ``make cts``): 8 run
   buffers, no core net over eight loads (the sixth run's tree-stage
   database: two, of 15), and the same repair figures (420 hold buffers,
-  WNS +0.080 ns after hold repair). Not yet through a full run.
+  hold WNS +0.080 ns after hold repair). Not yet through a full run.
 - In the ECO (commit 7a60e8f), for a layout that still has such a net:
   each round splits the loads of a core net over eight (antenna diodes
   left out, as sign-off counts them; pads, macros and nets to clock pins

@@ -50,4 +50,4 @@ eco-weak-drivers-trial,01d1785,ECO,8,,0.070,0.0,0.015,0,0,1.806,52.09,one furthe
 release6-route,4271aeb,detailed route,8,,-0.018,-0.038,-0.167,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 25 min on twelve threads; 1 antenna net; setup miss only core reset synchronizer to chan_enable[1]
 release6-eco,4271aeb,ECO,8,,0.049,0.0,0.018,0,0,,,one round in 37 min; 360 hold buffers; spread 0.717 ns
 release6-signoff,4271aeb,final,8,,,,,0,,,52.06,no verdict: disk full during sign-off; 16 groups printed; slack 63 of 63 pass; electrical fails on fanout (2 SRAM input mouth nets of 15); insertion 3.457 ns slow; spread 0.717 ns (own script fails); 3 h 54 min
-cts-sram-runs,85689ea,tree stage,8,,0.080,0.0,,,,,,sixth run's placement; channel mouths within fanout 8 (8 run buffers); 0 core nets over 8 loads (2 before); same repair figures
+cts-sram-runs,85689ea,tree stage,8,,,,0.080,,,,,sixth run's placement; channel mouths within fanout 8 (8 run buffers); 0 core nets over 8 loads (2 before); same repair figures
