@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-fifth release run's final database with each corner's extraction at its RC
-corner (Fifth release run).
+sixth release run's final database with each corner's extraction at its RC
+corner (Sixth release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,38 +441,38 @@ corner (Fifth release run).
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.174
-     - 0.211
+     - 10.222
+     - 0.172
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 7.873
-     - 0.241
+     - 8.208
+     - 0.109
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.145
-     - 0.015
+     - 7.578
+     - 0.006
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
      - 8.695 ns maximum delay to the first synchronizer stage, no hold
-     - 2.458
+     - 2.069
      - none
    * - scan inputs, shift and capture
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 22.097
-     - 0.112
+     - 22.880
+     - 0.097
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 21.012
-     - 2.889
+     - 21.044
+     - 2.905
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -621,9 +621,10 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the fifth
+The figures below come from the power and IR scripts run on the sixth
 release run's final netlist with the slow-corner extraction at maximum RC
-(Fifth release run). Power is in mW, and the ratio is the standard cells'
+(Sixth release run; the scripts were run again in its clone after the
+disk had been cleared). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -638,33 +639,33 @@ power over their full-load power.
      - VDD drop
      - VSS drop
    * - full load
-     - 37.41
+     - 36.53
      - 0.025
      - 8.41
      - 100%
-     - 8.97 mV (0.83%)
-     - 4.57 mV (0.42%)
+     - 8.96 mV (0.83%)
+     - 4.66 mV (0.43%)
    * - four channels
-     - 21.69
+     - 21.46
      - 0.024
      - 7.39
-     - 58.0% (60% max)
-     - 5.42 mV (0.50%)
-     - 3.61 mV (0.34%)
+     - 58.7% (60% max)
+     - 6.08 mV (0.56%)
+     - 3.58 mV (0.33%)
    * - idle
-     - 3.65
+     - 3.44
      - 0.024
-     - 6.38
-     - 9.8% (15% max)
-     - 1.74 mV (0.16%)
-     - 0.74 mV (0.07%)
+     - 6.39
+     - 9.4% (15% max)
+     - 1.40 mV (0.13%)
+     - 1.04 mV (0.10%)
    * - 1.25 x full load
      -
      -
      -
      -
-     - 11.10 mV (1.03%)
-     - 6.38 mV (0.59%)
+     - 11.20 mV (1.04%)
+     - 5.82 mV (0.54%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -733,14 +734,14 @@ views.
 Limitations and open items
 ==========================
 
-The part is not signed off. The open items below are those that the fifth
-release run (Fifth release run) left, with their figures, and each must be
-closed or accepted before the part is released. Hold is met in every mode
-and at every corner, setup in every mode and corner but one, and
-electrical, clocks (clock slew and port skew), routing, DRC, LVS,
-parasitics and IR pass; the core clock insertion is 3.362 ns at the slow corner with
-maximum RC (2.182 ns typical, 1.493 ns fast), within the specification's
-3.5 ns.
+The part is not signed off. The open items below are those that the sixth
+release run (Sixth release run) left, with their figures, and each must be
+closed or accepted before the part is released. Its sign-off stopped on a
+full disk and was run again on the same final layout. Setup and hold are
+met in every mode and at every corner, and clocks (clock slew and port
+skew), routing, DRC, LVS, parasitics and IR pass; the
+core clock insertion is 3.457 ns at the slow corner with maximum RC
+(2.289 ns typical, 1.596 ns fast), within the specification's 3.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -749,18 +750,20 @@ maximum RC (2.182 ns typical, 1.493 ns fast), within the specification's
    * - Item
      - Figure
      - Effect on the receiving chip
-   * - core clock setup
-     - -0.149 ns at the slow corner in functional mode, on nine packet unit
-       registers (decoder command fields to the packet buffer's base
-       registers); +2.357 ns typical and +2.911 ns fast
-     - at the slow corner the part holds timing to about 113 MHz (8.844
-       ns), not 115 MHz; at the typical and fast corners it meets 115 MHz
+   * - fanout
+     - two buffers behind SRAM input channel mouths in the code fetch unit
+       drive 15 loads each against the kit's limit of 8, in every mode and
+       at every corner; slew and capacitance have no miss there
+     - none at the pins; the buffers' slew and the timing through them are
+       within their limits (sign-off's slack and electrical slew items
+       pass)
    * - clock arrival spread
-     - 0.644 ns below the taps at the slow corner against a budget of 0.5 ns
+     - 0.717 ns below the taps at the slow corner against a budget of 0.5 ns
      - none at the pins; it costs hold buffers inside the part
 
 Two mutants survive in the verification (a stuck receive flag that only
 changes idle power, and a missing reset on a BIST start delay flop that the
-reset rule makes equivalent), and one in the control draw (a staged-set
-write mark that the stop-at-commit rule makes equivalent). They concern the
-testbench and not the part.
+reset rule makes equivalent), and two in the control draw (a staged-set
+write mark that the stop-at-commit rule makes equivalent, and a fetch
+request flag that sign-off's own proof shows equivalent when given more
+time than its limit). They concern the testbench and not the part.

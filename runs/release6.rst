@@ -135,6 +135,79 @@ group buffers each (``runs/fanout_sram_mouth.rst``). The mutants check
 passes with four survivors, the fifth run's three and control mutant 103,
 which is equivalent (``signoff/pending``).
 
+Sign-off run again on the same layout
+-------------------------------------
+
+Once the disk was cleared (the earlier runs' build folders removed),
+``signoff run signoff/sundowner.toml -j 4 --out build/signoff/rerun`` ran in
+the same clone on the same final layout and views, 08:41 to 10:26 UTC,
+without ``--record``:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed, 1310 s
+         fail fanout/func/slow_1p08V_125C: 2 pins over; worst u_core/u_code_fetch/wire44033/X 15 (at most 8), u_core/u_code_fetch/wire45422/X 15 (at most 8)
+   PASS  slack        63 of 63 items passed, 1313 s
+   PASS  drc          3 of 3 items passed, 3149 s
+   PASS  lvs          21 of 21 items passed, 4587 s
+   PASS  clocks       21 of 21 items passed, 5322 s
+   PASS  ir           2 of 2 items passed, 5348 s
+   PASS  routing      5 of 5 items passed, 5747 s
+   PASS  mutants      2 of 2 items passed, 6036 s
+   PASS  gatesim      24 of 24 items passed, 6330 s
+   FAIL  record       19 of 22 items passed, 0 s
+         fail power_mw: 45.003, recorded as 45.968 (within 0.919)
+         fail setup_slack_ns: 0.049127, recorded as -0.14891 (within 0.174)
+         fail wire_length_um: 7.5821e+06, recorded as 8.1537e+06 (within 1.63e+05)
+   SIGNOFF FAIL sundowner (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed: lock, design, size, bench, coverage, structure,
+antenna, equiv, crossings, placement, parasitics, corners, power, macros,
+grid, exceptions, constrained, sdc, rtl and goals. The record check
+compares with ``runs/signoff.csv``, which still holds the fifth release
+run's figures, since the sixth run's ``--record`` never ran; the figures
+moved by more than its 2%.
+
+Worst slack per mode and corner, from sign-off's figures (ns; TNS is 0
+wherever the worst slack is at least 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.049
+     - +2.626
+     - +3.124
+     - +0.200
+     - +0.095
+     - +0.006
+   * - shift
+     - +1.750
+     - +4.962
+     - +6.552
+     - +0.200
+     - +0.095
+     - +0.018
+   * - capture
+     - +1.750
+     - +4.962
+     - +6.552
+     - +0.200
+     - +0.095
+     - +0.018
+
+Other sign-off figures: clock latency 3.336 ns, clock slew 113.4 ps, port
+skew 0.323 ns, IR drop 4.84 mV (0.45%), power 45.003 mW of which the clock
+20.931 mW and the pads 8.409 mW, 101,397 placed cells, 7.58 m of wire,
+99.81% lines and 99.83% branches, mutants 93.3% and control mutants 90.0%.
+
 Project scripts
 ---------------
 
@@ -159,11 +232,36 @@ mode):
 
 Gated flops 97.82%, utilization at floorplan 52.06%, TopMetal2 spacing 0.
 The clock slew script judged nothing (the SDC sets no clock-path slew
-limit). The power and IR scripts and the simulations did not run: the
-power script's Verilator build stopped on the full disk.
+limit). The power and IR scripts and the simulations stopped on the full
+disk. After it was cleared, ``make measure simulate measure-cases
+sim-selftest THREADS=4`` ran again in the same clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - clock insertion
+     - as above: FAIL on the spread at slow
+   * - power, standard cells
+     - full 36.530 mW, four channels 21.460 mW (58.7%), idle 3.440 mW
+       (9.4%); pads 8.410 / 7.390 / 6.390 mW, SRAMs 0.025 / 0.024 /
+       0.024 mW; bench 40.922 Msps
+   * - IR drop at the pads
+     - full load VDD 0.830% / VSS 0.431%; 1.25 times full load VDD 1.037%
+       / VSS 0.539%
+   * - simulations
+     - reset (RTL and final netlist), chip selects, BIST and scan shift
+       (three chains of 4,426 flops, 0 mismatches) pass, with each
+       script's bad-input self-test failing as it should
+   * - port slack (``make port-slack``)
+     - every interface met; worst hold +0.006 ns (host transmit, fast),
+       worst setup +2.069 ns (resets, slow)
 
 Wall time
 ---------
 
 From 04:40:59 to 08:34:44 UTC: 3 h 53 min 45 s (``/usr/bin/time``).
-``make signoff`` exited with status 2, without a sign-off verdict.
+``make signoff`` exited with status 2, without a sign-off verdict. The
+sign-off run again took 1 h 45 min on four jobs beside the trial of
+``runs/trial_fanout.rst``.

@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the fifth release run's placed cells by unit (the eight
+The picture shows the sixth release run's placed cells by unit (the eight
 channel engines in their own colours, code fetch in brown, packet unit in
 olive, clock tree, BIST and other shared logic in grey), the nine SRAMs in
 the north and the pad ring, with the supply grid and fill left out
@@ -20,38 +20,52 @@ the north and the pad ring, with the supply grid and fill left out
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the fifth
-release run (`runs/release5.rst`): one `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit f815c4c on an empty build folder, started at
-20:58 UTC, 6 h 07 min, with nothing restarted or reused. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed; failed: slack`, with the figures written by `--record` into `runs/signoff.csv`. The design is
-not signed off: setup misses by 0.149 ns at the slow corner in `func` on
-nine packet unit endpoints (sign-off's slack group), and the project's clock
-insertion script fails on the arrival spread.
+figure and the run that gave it. The release figures come from the sixth
+release run (`runs/release6.rst`): one `make signoff SIGNOFF_FLAGS=--record
+THREADS=12` in a fresh clone of commit 4271aeb on an empty build folder,
+started at 04:40:59 UTC. It gave no verdict: the machine's disk filled up
+during sign-off, `signoff` stopped with `No space left on device` after 16
+groups, and `make signoff` exited with status 2 after 3 h 54 min, so
+nothing was recorded by `--record` (`runs/signoff.csv` still holds the
+fifth release run's figures). Once the disk was cleared, `signoff run`
+was run again on the same final layout in the same clone (`--out
+build/signoff/rerun`, `-j 4`) and the project's scripts were run again
+there. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed;
+failed: electrical, record`. The record check fails since the figures moved
+from the fifth release run's recorded ones (setup slack +0.049 ns against
+-0.149 ns, power 45.003 against 45.968 mW, wire 7.58 against 8.15 m) and the
+rerun was not made with `--record`. The design is not signed off: sign-off's electrical
+group fails on fanout at two SRAM input channel mouths (15 loads against
+8), and the project's clock insertion script fails on the arrival spread.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | missed in func at slow: -0.149 ns (9 of 28,296 endpoints, decoder `command_fields[40]` to packet buffer `base`; TNS -1.148 ns in the ECO's report); func +2.357 typical, +2.911 fast; shift and capture +1.674 slow, +4.882 typical, +6.477 fast | fifth release, `signoff` slack (failed) |
-| hold, every mode and corner | >= 0 | met; func +0.255 slow, +0.144 typical, +0.015 fast; shift and capture +0.255, +0.144, +0.077 | fifth release, `signoff` timing reports |
-| slew, capacitance, fanout | no miss | none: electrical passes 28 of 28 items | fifth release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | met: clocks passes 21 of 21 items (the third release run read 154.73 ps at 3 pins) | fifth release, `signoff` clocks |
-| port skew | <= 1.2 ns | met | fifth release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.015 ns (host transmit, fast), worst setup +2.458 ns (resets, slow) | fifth release, port slack script (`make port-slack`, run afterwards in the same clone) |
-| core clock insertion from the pad | <= 3.5 ns | 3.362 ns slow (maximum RC), 2.182 ns typical, 1.493 ns fast, extracted, every mode: met, 138 ps under | fifth release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.644 ns slow, 0.442 typical, 0.320 fast: missed at slow | fifth release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.8% (3.651 of 37.410 mW) | fifth release, power script |
-| four-channel standard-cell power | <= 60% of full load | 58.0% (21.690 of 37.410 mW) | fifth release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.53% | fifth release, IR script |
-| flops behind clock gates | >= 95% | 97.82% | fifth release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | fifth release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | fifth release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922; 31 of 31 dumps bit-exact, each counting exactly the samples delivered in its period | fifth release, bench `+test=workload` |
-| starting core utilization | 52% | 52.09% at floorplan | fifth release, utilization script |
-| global route | no overflow | none (19.91% usage) | fifth release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 46 min on eight threads) and after the ECO; sign-off routing passes | fifth release, routing stage, ECO and `signoff` routing |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | fifth release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | passes with the same three survivors as the third release run | fifth release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | passes (3 of 3 items); 99.81% lines and 99.83% branches in the second release run on the same bench | fifth release, `signoff` coverage |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; ECO's figures +0.049 ns slow, +3.124 ns fast (TNS 0); before the ECO -0.018 ns slow (core reset synchronizer to `chan_enable[1]`) | sixth release, `signoff` slack (rerun) and ECO report |
+| hold, every mode and corner | >= 0 | met: slack passes 63 of 63 items; ECO's figures +0.200 ns slow, +0.018 ns fast | sixth release, `signoff` slack (rerun) and ECO report |
+| slew, capacitance, fanout | no miss | fanout missed on 2 pins in every mode and corner (`u_code_fetch/wire44033/X` and `wire45422/X`, 15 loads against 8); no slew or capacitance miss: electrical 19 of 28 items | sixth release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: clocks passes 21 of 21 items | sixth release, `signoff` clocks (rerun) |
+| port skew | <= 1.2 ns | met (clocks group) | sixth release, `signoff` clocks (rerun) |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.006 ns (host transmit, fast), worst setup +2.069 ns (resets, slow) | sixth release, port slack script (`make port-slack`, run afterwards in the same clone) |
+| core clock insertion from the pad | <= 3.5 ns | 3.457 ns slow (maximum RC), 2.289 ns typical, 1.596 ns fast, extracted, every mode: met, 43 ps under | sixth release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.717 ns slow, 0.536 typical, 0.413 fast: missed at slow and typical | sixth release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.4% (3.440 of 36.530 mW) | sixth release, power script (run again after the disk was cleared) |
+| four-channel standard-cell power | <= 60% of full load | 58.7% (21.460 of 36.530 mW) | sixth release, power script (run again) |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.54%; `signoff` ir passes (2 of 2) | sixth release, IR script (run again) and `signoff` ir (rerun) |
+| flops behind clock gates | >= 95% | 97.82% | sixth release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | sixth release, own scripts (run again) |
+| TopMetal2 spacing (TM2.bR) | none | 0 | sixth release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | sixth release, power script's bench run |
+| starting core utilization | 52% | 52.06% at floorplan | sixth release, utilization script |
+| global route | no overflow | none (9.50 m of wire) | sixth release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 25 min on twelve threads) and after the ECO | sixth release, routing stage, ECO and `signoff` routing (rerun, 5 of 5) |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | sixth release, `signoff` drc and lvs (rerun) |
+| mutants caught | 26 of 30, 14 of 20 control | passes with four survivors: the fifth run's three and control mutant 103, which is equivalent (`signoff/pending`) | sixth release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | passes (3 of 3 items) | sixth release, `signoff` coverage |
 
+The fifth release run (`runs/release5.rst`, commit f815c4c) ended in
+`SIGNOFF FAIL` on slack alone (-0.149 ns at the slow corner on nine packet
+unit endpoints), with an insertion of 3.362 ns and a spread of 0.644 ns;
+its figures are the last that `--record` wrote into `runs/signoff.csv`.
 The third release run (`runs/release3.rst`, commit 4dc0662) failed only on
 clock slew (154.73 ps at three register clock pins), with setup met at
 +0.091 ns, an insertion of 3.479 ns and a spread of 0.711 ns. The fourth
@@ -151,41 +165,45 @@ Closed by the fifth release run (`runs/release5.rst`):
   Neither the fifth release run nor the pin-side scratch ECO met such a pin,
   so the restart has run only with a stand-in router stop.
 
-Committed after the fifth release run, not yet through a full run to
+Closed by the sixth release run (`runs/release6.rst`, commit 4271aeb):
+
+- Setup and hold in every mode and at every corner: sign-off's slack group
+  passes 63 of 63 items (the fifth release run: -0.149 ns). The ECO's
+  weak-driver sizing (commit 01d1785) had nothing to resize, since the
+  bank grant and macro-input enables ahead of the arbiter (commit f7b0685,
+  `runs/rtl_freeze.rst`) left one path short before the ECO (-0.018 ns,
+  core reset synchronizer to `chan_enable[1]`, against -0.383 ns), and one
+  ECO round met it.
+- Routing and the ECO on twelve threads: detailed route 1 h 25 min (1 h 46
+  min on eight), ECO 37 min in one round (2 h 01 min in two).
+- Scan chains end on a flop with a reset (commit f7b0685); the scan shift
+  simulation passes on three chains of 4,426 flops.
+
+Committed after the sixth release run, not yet through a full run to
 sign-off:
 
-- ECO: weak drivers on the failing setup paths take the next larger cell of
-  their footprint in every round (commit 01d1785). On the fifth release
-  run's ECO database and extraction, the seven cells of 0.35 ns or more on
-  the failing packet unit paths, resized, give +0.070 ns before any
-  reroute. One further ECO round with it on that database, run by hand outside `make` (ECO_INPUT and ECO_ROUNDS=1), met setup at +0.070 ns (slow) and hold at +0.067 ns (fast), with no router marker or antenna net; on its final layout sign-off ended in `SIGNOFF PASS sundowner: 30 passed` (+0.070 ns func slow setup, +0.015 ns fast hold), while the project's clock insertion script still fails on the spread (0.644 ns) (`runs/eco_weak_drivers.rst`). This is a trial with a hand step (the ECO stage's stamp and database set by hand), not a release run, and the release verdict stays the fifth run's.
-- RTL: each bank's grant and macro-input register enables take the OR of
-  the eligible requests ahead of the arbiter (commit f7b0685,
-  `runs/rtl_freeze.rst`): at global route the worst fine gate enable goes
-  from +0.19 to +2.89 ns at the slow corner; the whole design reads
-  -0.138 ns there, on root gate enable recovery paths that placement moved.
-  `signoff run --only lock,design,bench,coverage,mutants` passes with it,
-  but control mutant 103 (`pending` stuck at 1 in ``issue``, code_window.v
-  line 141), judged equivalent in the fifth release run, survives there.
-- Scan chains: a chain whose last branch has no flop with a reset ends at
-  its last flop that has one (commit f7b0685).
+- Fanout at the SRAM input channel mouths (`runs/fanout_sram_mouth.rst`):
+  the ECO splits any core net over eight loads (commit 7a60e8f), and the
+  SRAM input trees keep each mouth within eight loads with a level of run
+  buffers (commit 85689ea; at the tree stage on the sixth run's placement
+  no net is over eight loads, two before).
 
 Open:
 
-- Sign-off: no `SIGNOFF PASS`. The fifth release run misses setup at the
-  slow corner in `func` by 0.149 ns on nine packet unit endpoints, where the
-  ECO's repair left 1x cells driving long wires.
-- Arrival spread below the taps: 0.644 ns at the slow corner against the
-  skew budget of 0.5 ns (in `signoff/pending`, with four attempts).
-- Setup on the routed database before the ECO: -0.383 ns at the slow corner
-  in the fifth release run (bank 5's and 7's fine gate enables, channel 5's
-  and 3's `sec_chip_held`); the target asks for WNS >= 0 before the ECO.
-  The RTL change above meets the first class at global route; the second
-  is open.
+- Sign-off: no `SIGNOFF PASS` from one `make signoff` on a clean checkout.
+  The sixth release run gave no verdict (disk full during sign-off); run
+  again on its final layout, sign-off fails on fanout alone
+  (`runs/release6.rst`).
+- Arrival spread below the taps: 0.717 ns at the slow corner against the
+  skew budget of 0.5 ns (in `signoff/pending`, with four attempts), and
+  insertion 3.457 ns at the slow corner, 43 ps under 3.5 ns: the latest
+  sinks are the code fetch write data registers.
 - The project's clock slew script finds no clock-path slew limit in the
   SDC and judges nothing (NOTE lines); sign-off's clocks group judges clock
   slew at 150 ps.
-- Surviving mutants, with their reasons (`signoff/pending`).
+- Surviving mutants, with their reasons (`signoff/pending`); control mutant
+  103 is equivalent by sign-off's own proof, which needs 39 s of CPU at the
+  current RTL against its limit of 25 s.
 
-Figures in this README come from the fifth release run at commit f815c4c
+Figures in this README come from the sixth release run at commit 4271aeb
 unless a row names another run.
