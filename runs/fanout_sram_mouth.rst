@@ -73,6 +73,6 @@ Before and after
    * - sixth run's placement, tree stage with commit 85689ea
      - 0
      - not run
-   * - trial, ECO of commit 7a60e8f on the sixth run's routed database
-     - see ``runs/trial_fanout.rst``
-     - see ``runs/trial_fanout.rst``
+   * - trial, ECO of commit 7a60e8f on the sixth run's routed database (``runs/trial_fanout.rst``)
+     - 0 (4 split buffers)
+     - PASS, 28 of 28 items

@@ -52,3 +52,4 @@ release6-eco,4271aeb,ECO,8,,0.049,0.0,0.018,0,0,,,one round in 37 min; 360 hold 
 release6-signoff,4271aeb,final,8,,,,,0,,,52.06,no verdict: disk full during sign-off; 16 groups printed; slack 63 of 63 pass; electrical fails on fanout (2 SRAM input mouth nets of 15); insertion 3.457 ns slow; spread 0.717 ns (own script fails); 3 h 54 min
 cts-sram-runs,85689ea,tree stage,8,,,,0.080,,,,,sixth run's placement; channel mouths within fanout 8 (8 run buffers); 0 core nets over 8 loads (2 before); same repair figures
 release6-signoff-rerun,4271aeb,final,8,101397,0.049,0.0,0.006,0,0,,52.06,signoff run again on the sixth release layout after clearing the disk (-j 4; 1 h 45 min; no --record): SIGNOFF FAIL (28 passed; electrical fanout on 2 SRAM mouth nets; record stale against the fifth run's figures); slack clocks drc lvs ir routing pass; insertion 3.457 ns; spread 0.717 ns
+trial-fanout,7a60e8f,final,8,101402,0.048,0.0,0.006,0,0,,52.06,make signoff in a clone of 7a60e8f on a copy of the sixth release run's stages: ECO rerun from the routed database with the fanout split (2 nets; 4 buffers; 39 min); first signoff killed by OOM beside the rerun; signoff run again alone (1 h 23 min): 29 passed; record fails (stale fifth-run figures; no --record); electrical 28 of 28; spread 0.719 ns (own script fails)
