@@ -38,6 +38,15 @@ rerun was not made with `--record`. The design is not signed off: sign-off's ele
 group fails on fanout at two SRAM input channel mouths (15 loads against
 8), and the project's clock insertion script fails on the arrival spread.
 
+A trial on the same routed database with the ECO of commit 7a60e8f, which
+splits such nets (`runs/trial_fanout.rst`: `make signoff` in a clone of
+that commit on a copy of the sixth run's stages, so that only the ECO and
+later stages ran again; its `signoff` was run again alone after the first
+was killed for want of memory), ended in `SIGNOFF FAIL sundowner (not
+signed off): 29 passed; failed: record`: every check of the design passes,
+electrical 28 of 28 with it, and only the record check fails against the
+fifth run's recorded figures. It is not a release run.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; ECO's figures +0.049 ns slow, +3.124 ns fast (TNS 0); before the ECO -0.018 ns slow (core reset synchronizer to `chan_enable[1]`) | sixth release, `signoff` slack (rerun) and ECO report |
@@ -186,14 +195,20 @@ sign-off:
   the ECO splits any core net over eight loads (commit 7a60e8f), and the
   SRAM input trees keep each mouth within eight loads with a level of run
   buffers (commit 85689ea; at the tree stage on the sixth run's placement
-  no net is over eight loads, two before).
+  no net is over eight loads, two before). The trial of the ECO split on
+  the sixth run's routed database passes every design check at sign-off
+  (`runs/trial_fanout.rst`).
 
 Open:
 
 - Sign-off: no `SIGNOFF PASS` from one `make signoff` on a clean checkout.
   The sixth release run gave no verdict (disk full during sign-off); run
-  again on its final layout, sign-off fails on fanout alone
-  (`runs/release6.rst`).
+  again on its final layout, sign-off fails on fanout and on the stale
+  record (`runs/release6.rst`). A release run at HEAD needs about 4 h 15
+  min on twelve threads and about 15 GB of free disk.
+- `runs/signoff.csv` holds the fifth release run's figures, since the
+  sixth run's `--record` never ran; a run without `--record` fails the
+  record check until a release run records again.
 - Arrival spread below the taps: 0.717 ns at the slow corner against the
   skew budget of 0.5 ns (in `signoff/pending`, with four attempts), and
   insertion 3.457 ns at the slow corner, 43 ps under 3.5 ns: the latest
