@@ -265,3 +265,15 @@ From 04:40:59 to 08:34:44 UTC: 3 h 53 min 45 s (``/usr/bin/time``).
 ``make signoff`` exited with status 2, without a sign-off verdict. The
 sign-off run again took 1 h 45 min on four jobs beside the trial of
 ``runs/trial_fanout.rst``.
+
+Record
+------
+
+``signoff run signoff/sundowner.toml --only parasitics,slack,power,routing
+--record -j 12 --out build/signoff/record`` in the same clone, 11:27 to
+11:41 UTC, renewed those checks' figures in ``runs/signoff.csv`` from the
+sixth release layout: setup slack +0.049127 ns (was -0.148905), hold slack
++0.006037 ns (was +0.015463), power 45.0027 mW (was 45.9682), wire length
+7.58213 m (was 8.15372). The other figures are the fifth release run's,
+which the sign-off run again found within 2%.
+

@@ -11,11 +11,11 @@ sundowner,core_area_um2,5.34997e+06
 sundowner,die_area_um2,9.70322e+06
 sundowner,excepted_endpoints,129
 sundowner,exceptions,17
-sundowner,hold_slack_ns,0.015463
+sundowner,hold_slack_ns,0.006037
 sundowner,max_delays_ns,8.695
 sundowner,period_ns,8.695
-sundowner,power_mw,45.9682
-sundowner,setup_slack_ns,-0.148905
+sundowner,power_mw,45.0027
+sundowner,setup_slack_ns,0.049127
 sundowner,synth_cells,77102
 sundowner,timed_endpoints,101641
-sundowner,wire_length_um,8.15372e+06
+sundowner,wire_length_um,7.58213e+06

@@ -26,8 +26,7 @@ THREADS=12` in a fresh clone of commit 4271aeb on an empty build folder,
 started at 04:40:59 UTC. It gave no verdict: the machine's disk filled up
 during sign-off, `signoff` stopped with `No space left on device` after 16
 groups, and `make signoff` exited with status 2 after 3 h 54 min, so
-nothing was recorded by `--record` (`runs/signoff.csv` still holds the
-fifth release run's figures). Once the disk was cleared, `signoff run`
+nothing was recorded by `--record`. Once the disk was cleared, `signoff run`
 was run again on the same final layout in the same clone (`--out
 build/signoff/rerun`, `-j 4`) and the project's scripts were run again
 there. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed;
@@ -206,9 +205,12 @@ Open:
   again on its final layout, sign-off fails on fanout and on the stale
   record (`runs/release6.rst`). A release run at HEAD needs about 4 h 15
   min on twelve threads and about 15 GB of free disk.
-- `runs/signoff.csv` holds the fifth release run's figures, since the
-  sixth run's `--record` never ran; a run without `--record` fails the
-  record check until a release run records again.
+- `runs/signoff.csv`: the sixth run's `--record` never ran. Afterwards
+  `signoff run --only parasitics,slack,power,routing --record` on the sixth
+  release layout (same clone, 14 min) renewed the figures that had moved
+  (setup and hold slack, power, wire length); the rest are the fifth release
+  run's, which the rerun found within 2%. The runs above were judged
+  against the older file, hence their record failures.
 - Arrival spread below the taps: 0.717 ns at the slow corner against the
   skew budget of 0.5 ns (in `signoff/pending`, with four attempts), and
   insertion 3.457 ns at the slow corner, 43 ps under 3.5 ns: the latest
