@@ -59,10 +59,13 @@ puts [format "FIGURE clock_spread_%s_%s_ns %.3f" $mode $corner $spread]
 puts [format "NOTE %s %s: %d sinks below the taps, %.3f to %.3f ns" $mode $corner \
   [llength $tree_latencies] [lindex $tree_latencies end] [lindex $tree_latencies 0]]
 set spread_limit [expr {[info exists ::env(SPREAD_LIMIT_NS)] ? $::env(SPREAD_LIMIT_NS) : 0.5}]
+# Both limits are judged before the script stops, so that a spread miss
+# does not hide an insertion miss at the same corner.
+set failed 0
 if {$corner eq "slow" && $spread > $spread_limit} {
   puts [format "FAIL %s %s: arrival spread %.3f ns over the skew budget of %.2f ns" \
     $mode $corner $spread $spread_limit]
-  exit 1
+  set failed 1
 }
 if {$latest > $limit_ns} {
   set over 0
@@ -70,6 +73,7 @@ if {$latest > $limit_ns} {
     if {[lindex $entry 0] > $limit_ns} { incr over }
   }
   puts [format "FAIL %s %s: %d sinks over %.2f ns, listed in %s" $mode $corner $over $limit_ns $report_file]
-  exit 1
+  set failed 1
 }
+if {$failed} { exit 1 }
 puts [format "PASS %s %s: every sink within %.2f ns" $mode $corner $limit_ns]
