@@ -341,3 +341,69 @@ Status: the lift stays in the flow as an option (``ECO_CLOCK_LIFT=1``),
 off by default; the fourth release run did not use it. It needs the trunk
 nets' routes held, or checked and routed again, between rounds before it
 can be judged.
+
+Fifth attempt: the lift on the sixth release route, one round
+-------------------------------------------------------------
+
+Since the ECO now routes every clock net with a non-default rule in each
+round, the round-1 figures after routing already include the fresh trunk
+routes. The lift (``ECO_CLOCK_LIFT=1``) was run once more, this time on the
+sixth release run's routed database. The build was a clone of commit 7a60e8f
+on a copy of that run's stage folders, with ``make eco THREADS=12``. It started
+12:07 UTC and was stopped at 13:01 UTC in round 2. The figures are the ECO's
+own, from its report ``eco.txt`` and log ``5_4_eco.log``, extracted at the
+slow corner unless the row names another corner.
+
+.. code-block:: text
+
+   before  slow  setup wns  -0.018 tns   -0.038  hold wns   0.116 tns    0.000
+   before  core_clk spread below the taps 0.682 ns (slow)
+   [INFO FLW-0975] Clock lift pass 1: 13121 sinks, 2.728 to 3.410 ns (spread 0.682), floor 3.010: 55 delay cells
+   [INFO FLW-0975] Clock lift pass 4: 13121 sinks, 2.980 to 3.482 ns (spread 0.502), floor 3.010: 0 delay cells
+   round1  slow  setup wns  -0.173 tns   -0.173  hold wns   0.011 tns    0.000
+   round1  fast  setup wns   3.127 tns    0.000  hold wns   0.028 tns    0.000
+   round1  core_clk spread below the taps 0.631 ns (slow)
+   [INFO FLW-0975] Clock lift pass 1: 13121 sinks, 2.971 to 3.602 ns (spread 0.631), floor 3.202: 280 delay cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - lift round 1, before its route
+     - lift round 1, routed
+     - sixth release run's ECO (no lift), round 1
+   * - spread below the taps, slow
+     - 0.682 ns
+     - 0.502 ns
+     - 0.631 ns
+     - 0.717 ns
+   * - latest sink, slow
+     - 3.410 ns
+     - 3.482 ns
+     - 3.602 ns
+     - 3.457 ns (project script, hand-off SPEF)
+   * - setup WNS slow
+     - -0.018 ns
+     - --
+     - -0.173 ns
+     - +0.049 ns
+   * - hold WNS fast
+     - -0.167 ns
+     - --
+     - +0.028 ns
+     - +0.018 ns
+
+Once routed, the lift raised the latest sink to 3.602 ns, over the
+specification's insertion limit of 3.5 ns. It lowered the spread by only
+0.05 ns, and setup missed by 0.173 ns. Pass 4 shows the cause: once its
+lifted branches carry no wire yet, they already reach 3.482 ns, past the
+latest sink of 3.410 ns. Routing adds the new nets' wire on top, so a
+lifted branch overshoots the latest and becomes the new latest. The worst
+setup path of round 1 (channel 2's ``on`` register to its window's
+``sec_chip_held``) is caught between an early launch tap and a capture
+branch that the lift delayed. Round 2 began from a latest sink of 3.602 ns
+and could not bring insertion back under the limit, so the run was stopped.
+The lift stays off. A balance that lowers the spread without a fresh
+ceiling would have to estimate the new nets' wire before routing, or take
+delay out of the late branches instead of adding it to the early ones.
