@@ -72,18 +72,28 @@ ir-loads: power-loads
 	DESIGN=$(FLOW_BUILD)/final/final.odb SPEF=$(FLOW_BUILD)/views/sundowner_slow.spef \
 	  WINDOWS=$(MEASURE)/power REPORT_DIR=$(MEASURE)/ir $(OPENROAD) scripts/ir_loads.tcl
 
-# Each line prefixed by ! must fail on its bad input
+# Each case must fail on its bad input, and for the reason that it
+# plants: a script that stops on anything else (a missing folder or
+# file, a crash) leaves no such FAIL line, and the case fails.
+C = $(MEASURE)/cases
+expect_fail = grep -q $(1) $(C)/$(2).log || { cat $(C)/$(2).log; echo "FAIL case $(2): its planted failure was not reported"; exit 1; }
 measure-cases:
-	! DESIGN=tests/cases/ungated_flops.v TOP=ungated_flops REPORT=$(MEASURE)/cases/u.txt $(OPENROAD) scripts/gated_flops.tcl
-	! DESIGN=tests/cases/low_utilization.def TARGET_PCT=52 TOLERANCE_PCT=2 $(OPENROAD) scripts/utilization.tcl
-	! DESIGN=tests/cases/late_clock.v TOP=late_clock SDC=tests/cases/late_clock.sdc MODES=func REPORT_DIR=$(MEASURE)/cases $(OPENROAD) scripts/clock_insertion.tcl
-	! SPREAD_LIMIT_NS=0.0 LIMIT_NS=100 DESIGN=tests/cases/late_clock.v TOP=late_clock SDC=tests/cases/late_clock.sdc MODES=func CORNERS=slow REPORT_DIR=$(MEASURE)/cases $(OPENROAD) scripts/clock_insertion.tcl
-	! DESIGN=tests/cases/late_clock.v TOP=late_clock SDC=tests/cases/late_clock_slew.sdc MODES=func REPORT_DIR=$(MEASURE)/cases $(OPENROAD) scripts/clock_slew.tcl
-	python3 scripts/tm2_spacing.py --selftest $(MEASURE)/cases
-	! DESIGN=tests/cases/ungated_flops.v TOP=ungated_flops SDC=tests/cases/ungated_flops.sdc WINDOWS=tests/cases/power_flat_idle REPORT_DIR=$(MEASURE)/cases $(OPENROAD) scripts/power_loads.tcl
-	mkdir -p $(MEASURE)/cases
-	! DESIGN=tests/cases/ir_thin_grid.def SDC=tests/cases/ungated_flops.sdc WINDOWS=tests/cases/power_flat_idle CONFIG=tests/cases/ir_thin_grid.toml REPORT_DIR=$(MEASURE)/cases $(OPENROAD) scripts/ir_loads.tcl > $(MEASURE)/cases/ir_thin_grid.log
-	grep -q "^FAIL VDD drops" $(MEASURE)/cases/ir_thin_grid.log
+	mkdir -p $(C)
+	! DESIGN=tests/cases/ungated_flops.v TOP=ungated_flops REPORT=$(C)/u.txt $(OPENROAD) scripts/gated_flops.tcl > $(C)/gated.log 2>&1
+	$(call expect_fail,"^FAIL gated flops 50.00%",gated)
+	! DESIGN=tests/cases/low_utilization.def TARGET_PCT=52 TOLERANCE_PCT=2 $(OPENROAD) scripts/utilization.tcl > $(C)/utilization.log 2>&1
+	$(call expect_fail,"^FAIL utilization",utilization)
+	! DESIGN=tests/cases/late_clock.v TOP=late_clock SDC=tests/cases/late_clock.sdc MODES=func REPORT_DIR=$(C) $(OPENROAD) scripts/clock_insertion.tcl > $(C)/insertion.log 2>&1
+	$(call expect_fail,"^FAIL func slow: 1 sinks over 3.50 ns",insertion)
+	! SPREAD_LIMIT_NS=0.0 LIMIT_NS=100 DESIGN=tests/cases/late_clock.v TOP=late_clock SDC=tests/cases/late_clock.sdc MODES=func CORNERS=slow REPORT_DIR=$(C) $(OPENROAD) scripts/clock_insertion.tcl > $(C)/spread.log 2>&1
+	$(call expect_fail,"^FAIL func slow: arrival spread",spread)
+	! DESIGN=tests/cases/late_clock.v TOP=late_clock SDC=tests/cases/late_clock_slew.sdc MODES=func REPORT_DIR=$(C) $(OPENROAD) scripts/clock_slew.tcl > $(C)/clock_slew.log 2>&1
+	$(call expect_fail,"^FAIL func slow: 16 pins over their limit",clock_slew)
+	python3 scripts/tm2_spacing.py --selftest $(C)
+	! DESIGN=tests/cases/ungated_flops.v TOP=ungated_flops SDC=tests/cases/ungated_flops.sdc WINDOWS=tests/cases/power_flat_idle REPORT_DIR=$(C) $(OPENROAD) scripts/power_loads.tcl > $(C)/power.log 2>&1
+	$(call expect_fail,"^FAIL standard cells at idle",power)
+	! DESIGN=tests/cases/ir_thin_grid.def SDC=tests/cases/ungated_flops.sdc WINDOWS=tests/cases/power_flat_idle CONFIG=tests/cases/ir_thin_grid.toml REPORT_DIR=$(C) $(OPENROAD) scripts/ir_loads.tcl > $(C)/ir_thin_grid.log 2>&1
+	$(call expect_fail,"^FAIL VDD drops",ir_thin_grid)
 
 # Worst slack of each port interface, for the integration datasheet
 port-slack: views
