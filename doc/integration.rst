@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-sixth release run's final database with each corner's extraction at its RC
-corner (Sixth release run).
+seventh release run's final database with each corner's extraction at its RC
+corner (Seventh release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,20 +441,20 @@ corner (Sixth release run).
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.222
-     - 0.172
+     - 10.162
+     - 0.216
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 8.208
-     - 0.109
+     - 8.232
+     - 0.097
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.578
-     - 0.006
+     - 7.925
+     - 0.009
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
@@ -465,14 +465,14 @@ corner (Sixth release run).
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 22.880
-     - 0.097
+     - 22.976
+     - 0.099
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 21.044
-     - 2.905
+     - 21.060
+     - 2.895
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -621,10 +621,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the sixth
+The figures below come from the power and IR scripts run on the seventh
 release run's final netlist with the slow-corner extraction at maximum RC
-(Sixth release run; the scripts were run again in its clone after the
-disk had been cleared). Power is in mW, and the ratio is the standard cells'
+(Seventh release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -643,15 +642,15 @@ power over their full-load power.
      - 0.025
      - 8.41
      - 100%
-     - 8.96 mV (0.83%)
-     - 4.66 mV (0.43%)
+     - 9.00 mV (0.83%)
+     - 4.62 mV (0.43%)
    * - four channels
      - 21.46
      - 0.024
      - 7.39
      - 58.7% (60% max)
-     - 6.08 mV (0.56%)
-     - 3.58 mV (0.33%)
+     - 6.12 mV (0.57%)
+     - 3.54 mV (0.33%)
    * - idle
      - 3.44
      - 0.024
@@ -664,8 +663,8 @@ power over their full-load power.
      -
      -
      -
-     - 11.20 mV (1.04%)
-     - 5.82 mV (0.54%)
+     - 11.25 mV (1.04%)
+     - 5.77 mV (0.54%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -734,14 +733,13 @@ views.
 Limitations and open items
 ==========================
 
-The part is not signed off. The open items below are those that the sixth
-release run (Sixth release run) left, with their figures, and each must be
-closed or accepted before the part is released. Its sign-off stopped on a
-full disk and was run again on the same final layout. Setup and hold are
-met in every mode and at every corner, and clocks (clock slew and port
-skew), routing, DRC, LVS, parasitics and IR pass; the
-core clock insertion is 3.457 ns at the slow corner with maximum RC
-(2.289 ns typical, 1.596 ns fast), within the specification's 3.5 ns.
+The seventh release run (Seventh release run) ends in ``SIGNOFF PASS``.
+Setup and hold are met in every mode and at every corner. Electrical
+(slew, capacitance and fanout), clocks (clock slew and port skew), routing,
+DRC, LVS, parasitics and IR pass. The core clock insertion is 3.374 ns at
+the slow corner with maximum RC (2.217 ns typical, 1.526 ns fast), within
+the specification's 3.5 ns. One item of the project's own targets is open
+and must be closed or accepted before the part is released:
 
 .. list-table::
    :header-rows: 1
@@ -750,16 +748,10 @@ core clock insertion is 3.457 ns at the slow corner with maximum RC
    * - Item
      - Figure
      - Effect on the receiving chip
-   * - fanout
-     - two buffers behind SRAM input channel mouths in the code fetch unit
-       drive 15 loads each against the kit's limit of 8, in every mode and
-       at every corner; slew and capacitance have no miss there
-     - none at the pins; the buffers' slew and the timing through them are
-       within their limits (sign-off's slack and electrical slew items
-       pass)
    * - clock arrival spread
-     - 0.717 ns below the taps at the slow corner against a budget of 0.5 ns
-     - none at the pins; it costs hold buffers inside the part
+     - 0.611 ns below the taps at the slow corner against a budget of 0.5 ns
+     - none at the pins, where the port timing above is met; inside the
+       part it costs hold buffers
 
 Two mutants survive in the verification (a stuck receive flag that only
 changes idle power, and a missing reset on a BIST start delay flop that the

@@ -54,3 +54,4 @@ cts-sram-runs,85689ea,tree stage,8,,,,0.080,,,,,sixth run's placement; channel m
 release6-signoff-rerun,4271aeb,final,8,101397,0.049,0.0,0.006,0,0,,52.06,signoff run again on the sixth release layout after clearing the disk (-j 4; 1 h 45 min; no --record): SIGNOFF FAIL (28 passed; electrical fanout on 2 SRAM mouth nets; record stale against the fifth run's figures); slack clocks drc lvs ir routing pass; insertion 3.457 ns; spread 0.717 ns
 trial-fanout,7a60e8f,final,8,101402,0.048,0.0,0.006,0,0,,52.06,make signoff in a clone of 7a60e8f on a copy of the sixth release run's stages: ECO rerun from the routed database with the fanout split (2 nets; 4 buffers; 39 min); first signoff killed by OOM beside the rerun; signoff run again alone (1 h 23 min): 29 passed; record fails (stale fifth-run figures; no --record); electrical 28 of 28; spread 0.719 ns (own script fails)
 trial-lift6,7a60e8f,ECO round 1,8,,-0.173,-0.173,0.011,0,0,,,"ECO with ECO_CLOCK_LIFT=1 on a copy of the sixth release run's routed database: 81 lift cells; spread 0.682 to 0.631 ns routed (0.502 before the route); latest sink 3.410 to 3.602 ns (over 3.5); fast hold +0.028; stopped in round 2 (runs/clock_tree.rst, Fifth attempt)"
+release7,df74eab,final,8,101352,0.183,0.0,0.009,0,0,,52.06,one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (3 h 50 min 50 s): SIGNOFF PASS (29 passed); make exit 2 on the project clock insertion script: spread 0.611 ns slow against 0.5; insertion 3.374/2.217/1.526 ns; hold buffers 739; power 36.530/21.460 (58.7%)/3.439 (9.4%) mW

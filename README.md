@@ -11,65 +11,61 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the sixth release run's placed cells by unit (the eight
-channel engines in their own colours, code fetch in brown, packet unit in
-olive, clock tree, BIST and other shared logic in grey), the nine SRAMs in
-the north and the pad ring, with the supply grid and fill left out
-(`make picture`). The brown clusters at the channel mouths are the SRAM input trees.
+The picture shows the seventh release run's placed cells by unit. The
+eight channel engines have their own colours, code fetch is brown, the
+packet unit olive, and the clock tree, BIST and other shared logic grey.
+The nine SRAMs sit in the north, inside the pad ring. The supply grid and
+the fill are left out (`make picture`). The brown clusters at the channel
+mouths are the SRAM input trees.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the sixth
-release run (`runs/release6.rst`): one `make signoff SIGNOFF_FLAGS=--record
-THREADS=12` in a fresh clone of commit 4271aeb on an empty build folder,
-started at 04:40:59 UTC. It gave no verdict: the machine's disk filled up
-during sign-off, `signoff` stopped with `No space left on device` after 16
-groups, and `make signoff` exited with status 2 after 3 h 54 min, so
-nothing was recorded by `--record`. Once the disk was cleared, `signoff run`
-was run again on the same final layout in the same clone (`--out
-build/signoff/rerun`, `-j 4`) and the project's scripts were run again
-there. Its verdict: `SIGNOFF FAIL sundowner (not signed off): 28 passed;
-failed: electrical, record`. The record check fails since the figures moved
-from the fifth release run's recorded ones (setup slack +0.049 ns against
--0.149 ns, power 45.003 against 45.968 mW, wire 7.58 against 8.15 m) and the
-rerun was not made with `--record`. The design is not signed off: sign-off's electrical
-group fails on fanout at two SRAM input channel mouths (15 loads against
-8), and the project's clock insertion script fails on the arrival spread.
+figure and the run that gave it. The release figures come from the seventh
+release run (`runs/release7.rst`). It was one `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit df74eab on an
+empty build folder, started at 12:04:48 UTC. Sign-off's verdict:
 
-A trial on the same routed database with the ECO of commit 7a60e8f, which
-splits such nets (`runs/trial_fanout.rst`: `make signoff` in a clone of
-that commit on a copy of the sixth run's stages, so that only the ECO and
-later stages ran again; its `signoff` was run again alone after the first
-was killed for want of memory), ended in `SIGNOFF FAIL sundowner (not
-signed off): 29 passed; failed: record`: every check of the design passes,
-electrical 28 of 28 with it, and only the record check fails against the
-fifth run's recorded figures. It is not a release run.
+    SIGNOFF PASS sundowner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+`make signoff` still exited with status 2 after 3 h 50 min 50 s, since the
+project's clock insertion script fails on the arrival spread below the
+taps: 0.611 ns at the slow corner against the skew budget of 0.5 ns, in
+every mode. Every other project script passes. The spread is open, in
+`signoff/pending` as `clock_spread`, so the layout is signed off by
+`signoff` but the issue's demand that every project script pass is not
+met. `--record` wrote the run's figures into `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; ECO's figures +0.049 ns slow, +3.124 ns fast (TNS 0); before the ECO -0.018 ns slow (core reset synchronizer to `chan_enable[1]`) | sixth release, `signoff` slack (rerun) and ECO report |
-| hold, every mode and corner | >= 0 | met: slack passes 63 of 63 items; ECO's figures +0.200 ns slow, +0.018 ns fast | sixth release, `signoff` slack (rerun) and ECO report |
-| slew, capacitance, fanout | no miss | fanout missed on 2 pins in every mode and corner (`u_code_fetch/wire44033/X` and `wire45422/X`, 15 loads against 8); no slew or capacitance miss: electrical 19 of 28 items | sixth release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | met: clocks passes 21 of 21 items | sixth release, `signoff` clocks (rerun) |
-| port skew | <= 1.2 ns | met (clocks group) | sixth release, `signoff` clocks (rerun) |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.006 ns (host transmit, fast), worst setup +2.069 ns (resets, slow) | sixth release, port slack script (`make port-slack`, run afterwards in the same clone) |
-| core clock insertion from the pad | <= 3.5 ns | 3.457 ns slow (maximum RC), 2.289 ns typical, 1.596 ns fast, extracted, every mode: met, 43 ps under | sixth release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.717 ns slow, 0.536 typical, 0.413 fast: missed at slow and typical | sixth release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.4% (3.440 of 36.530 mW) | sixth release, power script (run again after the disk was cleared) |
-| four-channel standard-cell power | <= 60% of full load | 58.7% (21.460 of 36.530 mW) | sixth release, power script (run again) |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.54%; `signoff` ir passes (2 of 2) | sixth release, IR script (run again) and `signoff` ir (rerun) |
-| flops behind clock gates | >= 95% | 97.82% | sixth release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | sixth release, own scripts (run again) |
-| TopMetal2 spacing (TM2.bR) | none | 0 | sixth release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | sixth release, power script's bench run |
-| starting core utilization | 52% | 52.06% at floorplan | sixth release, utilization script |
-| global route | no overflow | none (9.50 m of wire) | sixth release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 25 min on twelve threads) and after the ECO | sixth release, routing stage, ECO and `signoff` routing (rerun, 5 of 5) |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | sixth release, `signoff` drc and lvs (rerun) |
-| mutants caught | 26 of 30, 14 of 20 control | passes with four survivors: the fifth run's three and control mutant 103, which is equivalent (`signoff/pending`) | sixth release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | passes (3 of 3 items) | sixth release, `signoff` coverage |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.183 ns slow, +2.642 typical, +3.139 fast; shift and capture +1.722 slow (TNS 0 everywhere); before the ECO -0.034 ns slow (channel 2 `on` to `sec_chip_held`) | seventh release, `signoff` slack and ECO report |
+| hold, every mode and corner | >= 0 | met: func +0.209 ns slow, +0.131 typical, +0.009 fast; shift and capture +0.039 fast | seventh release, `signoff` slack |
+| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | seventh release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: 83.6 ps, clocks 21 of 21 items | seventh release, `signoff` clocks |
+| port skew | <= 1.2 ns | met: 0.303 ns | seventh release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.009 ns (host transmit, fast), worst setup +2.069 ns (resets, slow) | seventh release, port slack script (`make port-slack`, run afterwards in the same clone) |
+| core clock insertion from the pad | <= 3.5 ns | 3.374 ns slow (maximum RC), 2.217 ns typical, 1.526 ns fast, extracted, every mode: met, 126 ps under | seventh release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.611 ns slow, 0.445 typical, 0.338 fast: missed at slow | seventh release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.4% (3.439 of 36.530 mW) | seventh release, power script |
+| four-channel standard-cell power | <= 60% of full load | 58.7% (21.460 of 36.530 mW) | seventh release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.54% at the pads; `signoff` ir passes (4.84 mV, 0.45%) | seventh release, IR script and `signoff` ir |
+| flops behind clock gates | >= 95% | 97.82% | seventh release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | seventh release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | seventh release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | seventh release, power script's bench run |
+| starting core utilization | 52% | 52.06% at floorplan | seventh release, utilization script |
+| global route | no overflow | none (9.46 m of wire) | seventh release, global route |
+| detailed route | no marker | 0 at the routing stage (59 min on twelve threads) and after the ECO | seventh release, routing stage, ECO and `signoff` routing (5 of 5) |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | seventh release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | seventh release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | seventh release, `signoff` coverage |
+| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | seventh release, `signoff` goals |
 
+The sixth release run (`runs/release6.rst`, commit 4271aeb) gave no
+verdict, because the disk filled during sign-off. Run again on its layout,
+sign-off failed on fanout at two SRAM input channel mouths, and the seventh
+run's fixes were made for that. A trial of the ECO split on the sixth run's
+layout is recorded in `runs/trial_fanout.rst`.
 The fifth release run (`runs/release5.rst`, commit f815c4c) ended in
 `SIGNOFF FAIL` on slack alone (-0.149 ns at the slow corner on nine packet
 unit endpoints), with an insertion of 3.362 ns and a spread of 0.644 ns;
@@ -187,34 +183,39 @@ Closed by the sixth release run (`runs/release6.rst`, commit 4271aeb):
 - Scan chains end on a flop with a reset (commit f7b0685); the scan shift
   simulation passes on three chains of 4,426 flops.
 
-Committed after the sixth release run, not yet through a full run to
-sign-off:
+Closed by the seventh release run (`runs/release7.rst`, commit df74eab):
 
+- Sign-off: `SIGNOFF PASS` from one `make signoff` on a clean checkout,
+  with every check of the design passing in every mode and at every
+  corner.
 - Fanout at the SRAM input channel mouths (`runs/fanout_sram_mouth.rst`):
-  the ECO splits any core net over eight loads (commit 7a60e8f), and the
-  SRAM input trees keep each mouth within eight loads with a level of run
-  buffers (commit 85689ea; at the tree stage on the sixth run's placement
-  no net is over eight loads, two before). The trial of the ECO split on
-  the sixth run's routed database passes every design check at sign-off
-  (`runs/trial_fanout.rst`).
+  the SRAM input trees keep each mouth within eight loads (commit 85689ea).
+  The ECO found no core net over eight loads to split (commit 7a60e8f).
+  Electrical passes 28 of 28 items.
+- `runs/signoff.csv` holds the seventh run's figures, written by
+  `--record`.
+- Insertion: 3.374 ns at the slow corner, 126 ps under 3.5 ns (43 ps in
+  the sixth run).
+
+Committed after the seventh release run, not through a release run:
+
+- `scripts/clock_insertion.tcl` judges the insertion limit even when the
+  spread misses at the same corner (commit 0b05024). Before that change, a
+  spread miss hid an insertion miss at that corner. The seventh run's
+  insertion figures were printed and were within the limit.
+- `measure-cases` creates its folder first and requires each bad-input
+  case's own FAIL line (commit 3f3a459). On the seventh run's empty build
+  folder, the ungated-flops case had failed on a missing folder rather
+  than on its planted miss.
 
 Open:
 
-- Sign-off: no `SIGNOFF PASS` from one `make signoff` on a clean checkout.
-  The sixth release run gave no verdict (disk full during sign-off); run
-  again on its final layout, sign-off fails on fanout and on the stale
-  record (`runs/release6.rst`). A release run at HEAD needs about 4 h 15
-  min on twelve threads and about 15 GB of free disk.
-- `runs/signoff.csv`: the sixth run's `--record` never ran. Afterwards
-  `signoff run --only parasitics,slack,power,routing --record` on the sixth
-  release layout (same clone, 14 min) renewed the figures that had moved
-  (setup and hold slack, power, wire length); the rest are the fifth release
-  run's, which the rerun found within 2%. The runs above were judged
-  against the older file, hence their record failures.
-- Arrival spread below the taps: 0.717 ns at the slow corner against the
-  skew budget of 0.5 ns (in `signoff/pending`, with four attempts), and
-  insertion 3.457 ns at the slow corner, 43 ps under 3.5 ns: the latest
-  sinks are the code fetch write data registers.
+- Arrival spread below the taps: 0.611 ns at the slow corner against the
+  skew budget of 0.5 ns (`signoff/pending`, five attempts). The fifth, the
+  ECO's clock lift on the sixth run's routed database, raised the latest
+  sink over 3.5 ns (`runs/clock_tree.rst`, Fifth attempt). The project's
+  clock insertion script fails on the spread, so `make signoff` exits
+  non-zero.
 - The project's clock slew script finds no clock-path slew limit in the
   SDC and judges nothing (NOTE lines); sign-off's clocks group judges clock
   slew at 150 ps.
@@ -222,5 +223,5 @@ Open:
   103 is equivalent by sign-off's own proof, which needs 39 s of CPU at the
   current RTL against its limit of 25 s.
 
-Figures in this README come from the sixth release run at commit 4271aeb
+Figures in this README come from the seventh release run at commit df74eab
 unless a row names another run.
