@@ -271,6 +271,18 @@ before its round (0.682 ns in the sixth run), and the hand-off extraction
 read 0.611 ns. The spread therefore follows the routed wires of the tree
 more than its design at the tree stage.
 
+The sinks that the budget leaves out are few and grouped. Counted from the
+script's listing (``insertion_func_slow.txt``, every sink including the
+root gate cluster), 300 of the 13,139 sinks lie more than 0.5 ns before the
+latest. Of these, 160 are in channel 0 and 66 in channel 7, mostly window
+queue and stream registers. Another 26 are in channels 2, 3 and 5, 30 are
+bank registers and SRAM clock pins, and 18 are clock-control enables. At
+the other end, 518 sinks lie above 3.2 ns, and the 134 above 3.30 ns are
+read data registers of banks 0 to 2, the packet unit's command write data
+and the read hub's responses. A sixth attempt can therefore aim at a few
+taps, delaying channel 0's and channel 7's window taps or speeding up the
+branch that feeds banks 0 to 2, rather than at the whole tree.
+
 Wall time
 ---------
 
