@@ -216,6 +216,11 @@ Open:
   sink over 3.5 ns (`runs/clock_tree.rst`, Fifth attempt). The project's
   clock insertion script fails on the spread, so `make signoff` exits
   non-zero.
+- Setup before the ECO: -0.034 ns at the slow corner on the routed
+  database (channel 2 `on` to its window's `sec_chip_held`), against the
+  aim of WNS >= 0 before the ECO. The capture clock reaches the window
+  register 0.28 ns before the launch clock reaches `on`, so this miss comes
+  from the same spread. One ECO round meets it (+0.183 ns).
 - The project's clock slew script finds no clock-path slew limit in the
   SDC and judges nothing (NOTE lines); sign-off's clocks group judges clock
   slew at 150 ps.
