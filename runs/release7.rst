@@ -117,7 +117,7 @@ Before the ECO, setup missed by 0.034 ns at the slow corner, from channel
 2's ``on`` register to its window's ``sec_chip_held``. The miss comes from
 skew: the launch clock reaches ``on`` at 3.08 ns, while the capture clock
 reaches the window register at 2.80 ns (11.49 ns less the 8.69 ns period),
-0.28 ns earlier, with 7.97 ns of data path. The issue's demand for WNS of
+0.28 ns earlier, with 7.97 ns of data path. The aim of WNS of
 at least 0 on the routed database before the ECO is therefore not met, and
 it falls with the spread (Clock spread, below). Hold missed by
 0.167 ns at the fast corner, from the ``smp_rst_n`` port into its reset

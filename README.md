@@ -32,9 +32,8 @@ empty build folder, started at 12:04:48 UTC. Sign-off's verdict:
 project's clock insertion script fails on the arrival spread below the
 taps: 0.611 ns at the slow corner against the skew budget of 0.5 ns, in
 every mode. Every other project script passes. The spread is open, in
-`signoff/pending` as `clock_spread`, so the layout is signed off by
-`signoff` but the issue's demand that every project script pass is not
-met. `--record` wrote the run's figures into `runs/signoff.csv`.
+`signoff/pending` as `clock_spread`: the layout is signed off by
+`signoff`, but not every project script passes. `--record` wrote the run's figures into `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
