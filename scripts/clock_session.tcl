@@ -54,6 +54,11 @@ if {[info exists ::env(SPEF_PATTERN)]} {
   set parasitics "none"
 } else {
   source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+  # CLOCK_WIRE_LAYER gives clock nets that layer's wire, as the tree
+  # stage does (Metal4), in place of the platform's mean clock wire.
+  if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  }
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement[expr {[info exists ::env(CLOCK_WIRE_LAYER)] ? ", clock wire on $::env(CLOCK_WIRE_LAYER)" : ""}]"
 }

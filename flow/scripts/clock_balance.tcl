@@ -62,7 +62,8 @@ foreach inst [$block getInsts] {
 # own. These taps are balanced 0.3 ns ahead of the rest, so the read
 # path (1.33 ns for wire and skew) gains that much, and the macro's
 # input hold of up to 1.38 ns is eased by the same amount.
-set sram_lead 0.30
+# CLOCK_SRAM_LEAD_NS in the environment sets another lead for a trial.
+set sram_lead [expr {[info exists ::env(CLOCK_SRAM_LEAD_NS)] ? $::env(CLOCK_SRAM_LEAD_NS) : 0.30}]
 set leads [lmap tap $taps { expr {[has_macro_sink $tap] ? $sram_lead : 0.0} }]
 
 # Delay cells ahead of early taps
