@@ -407,3 +407,97 @@ and could not bring insertion back under the limit, so the run was stopped.
 The lift stays off. A balance that lowers the spread without a fresh
 ceiling would have to estimate the new nets' wire before routing, or take
 delay out of the late branches instead of adding it to the early ones.
+
+Where the spread comes from, and a sixth attempt at the tree stage
+------------------------------------------------------------------
+
+The project's clock insertion script was run on the seventh release run's
+tree-stage database (``cts/cts.odb``), with placement parasitics and the
+tree stage's Metal4 clock wire (``CLOCK_WIRE_LAYER=Metal4``, func, slow),
+and its listing was compared sink by sink with the run's hand-off
+extraction (runs/release7.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tree stage, Metal4 wire estimate
+     - hand-off extraction
+   * - sinks below the taps, earliest to latest
+     - 2.812 to 3.268 ns (spread 0.456 ns)
+     - 2.762 to 3.374 ns (spread 0.611 ns)
+   * - earliest sinks
+     - bank 8's and bank 1's SRAM clock pins
+     - bank 8's SRAM clock pins
+   * - latest sinks
+     - bank 2's read data registers
+     - the packet unit's command write data (64 sinks, +0.15 to +0.17 ns
+       from the tree stage), then bank 2's read data (+0.06 ns)
+
+Per sink, routing moved the arrivals by -0.104 to +0.174 ns. Between the
+1st and 99th percentiles the change was -0.093 to +0.102 ns, and the
+median was -0.036 ns. So the design of the tree already takes 0.456 ns of
+the 0.5 ns budget at the tree stage, and routing adds about 0.15 ns to it.
+Most of the 0.456 ns is the lead of 0.30 ns that ``clock_balance.tcl``
+gives the SRAM taps by design. The lead moves each SRAM clock pin, with the
+bank registers on its tap, 0.3 ns ahead of the other taps, to ease the
+read path and the macro's input hold. Its reason is in the comment above
+``sram_lead``. The specification's skew budget (doc/spec.rst, Core clock
+tree) counts every sink below a tap, including the SRAM clock pins. The
+lead therefore uses 0.3 ns of that budget, which leaves 0.2 ns for the tap
+tolerance (0.08 ns), the branches and the routed wires.
+
+Sixth attempt, judged at the tree stage: the lead set to 0.15 ns. That
+figure is chosen so that the tree-stage spread plus the seventh run's
+widening of 0.155 ns comes near 0.5 ns. The trial was ``make cts
+THREADS=4`` with ``CLOCK_SRAM_LEAD_NS=0.15``, in a clone of commit 5aa3dde
+on a copy of the seventh run's build folder, so that only the tree stage
+ran again. ``scripts/sram_paths.tcl`` reads the SRAM read path (worst setup
+slack through any SRAM data output) and the SRAM input hold (worst hold
+slack at any SRAM input) with the same parasitics:
+
+.. code-block:: text
+
+   [INFO FLW-0961] Tap arrivals after balance: 2.948 to 3.267 ns, 1346 delay cells
+   [INFO RSZ-0032] Inserted 413 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage, Metal4 wire estimate)
+     - lead 0.30 ns (seventh release run)
+     - lead 0.15 ns (trial)
+   * - tap arrivals after balance
+     - 2.795 to 3.268 ns, 1,357 delay cells
+     - 2.948 to 3.267 ns, 1,346 delay cells
+   * - spread below the taps, slow
+     - 0.456 ns
+     - 0.393 ns
+   * - earliest sinks
+     - SRAM clock pins, 2.812 ns
+     - bank 6's grant and channel 0's window registers, 2.874 ns
+   * - insertion, slow
+     - 3.268 ns
+     - 3.267 ns
+   * - SRAM read path setup slack, slow
+     - +0.859 ns
+     - +0.706 ns
+   * - SRAM input hold slack, fast / slow
+     - +0.075 / +0.168 ns
+     - +0.086 / +0.133 ns
+   * - hold buffers at the tree stage
+     - 420
+     - 413
+
+The smaller lead takes the SRAM pins out of the earliest sinks. It costs
+the read path 0.153 ns, which keeps 0.706 ns of slack, and it does not
+cost SRAM input hold at the fast corner. The tree-stage spread falls by
+only 0.063 ns, though, since the next earliest sinks (channel 0's and
+channel 7's window registers and bank 6's grant registers, below 2.95 ns,
+some 400 sinks) sit in branches that are early within their taps. With
+the seventh run's widening, 0.393 ns at the tree stage would come to about
+0.55 ns once routed. The lead change alone is therefore unlikely to meet
+the budget. It would need a tighter balance of those branches as well, or
+a tree-stage target that allows for the routed widening. The trial was not
+routed: a route and ECO take about 1 h 30 min on twelve threads. The lead
+stays at 0.30 ns in the flow.
