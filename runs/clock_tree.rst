@@ -501,3 +501,14 @@ the budget. It would need a tighter balance of those branches as well, or
 a tree-stage target that allows for the routed widening. The trial was not
 routed: a route and ECO take about 1 h 30 min on twelve threads. The lead
 stays at 0.30 ns in the flow.
+
+Global-route parasitics cannot judge the spread: the same script on the
+seventh run's globally routed database (``route/grouted.odb``,
+``PARASITICS=global_routing``, func, slow) read a spread of 0.629 ns (2.562
+to 3.191 ns). That is near the extracted 0.611 ns, but for other sinks: the
+earliest were banks 1 to 3's SRAM clock pins, which are 0.27 ns later once
+extracted, and the latest the core reset synchronizer. Per sink, the change
+from the tree stage to global route correlates at -0.22 with the change
+from the tree stage to extraction. The spread can only be judged on a
+detailed route with extraction, about 1 h 30 min a trial on twelve
+threads, and the tree-stage trial above has not been routed.

@@ -59,6 +59,12 @@ if {[info exists ::env(SPEF_PATTERN)]} {
   if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   }
-  estimate_parasitics -placement
-  set parasitics "estimated from placement[expr {[info exists ::env(CLOCK_WIRE_LAYER)] ? ", clock wire on $::env(CLOCK_WIRE_LAYER)" : ""}]"
+  # PARASITICS=global_routing reads the routes of a globally routed
+  # database in place of placement wires.
+  if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  set parasitics "estimated from [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : {placement}}][expr {[info exists ::env(CLOCK_WIRE_LAYER)] ? ", clock wire on $::env(CLOCK_WIRE_LAYER)" : ""}]"
 }
