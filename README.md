@@ -207,6 +207,12 @@ Committed after the seventh release run, not through a release run:
   folder, the ungated-flops case had failed on a missing folder rather
   than on its planted miss.
 
+- `flow/scripts/clock_balance.tcl` takes `CLOCK_SRAM_LEAD_NS` for a trial
+  lead of the SRAM taps, with the default unchanged at 0.30 ns (commit
+  5aa3dde). That is the only flow file that changed after df74eab, so
+  `make` at HEAD reruns from the tree stage. The layout it builds has not
+  been through a release run.
+
 Open:
 
 - Arrival spread below the taps: 0.611 ns at the slow corner against the
