@@ -216,7 +216,7 @@ Committed after the seventh release run, not through a release run:
 Open:
 
 - Arrival spread below the taps: 0.611 ns at the slow corner against the
-  skew budget of 0.5 ns (`signoff/pending`, five attempts). The fifth, the
+  skew budget of 0.5 ns (`signoff/pending`: five routed attempts, and one at the tree stage in `runs/clock_tree.rst`, Where the spread comes from). The fifth, the
   ECO's clock lift on the sixth run's routed database, raised the latest
   sink over 3.5 ns (`runs/clock_tree.rst`, Fifth attempt). The project's
   clock insertion script fails on the spread, so `make signoff` exits
