@@ -512,3 +512,21 @@ from the tree stage to global route correlates at -0.22 with the change
 from the tree stage to extraction. The spread can only be judged on a
 detailed route with extraction, about 1 h 30 min a trial on twelve
 threads, and the tree-stage trial above has not been routed.
+
+Pointers for the next attempt, from the trial's tree-stage database:
+
+- The early sinks are not scattered. They come as whole leaf trees: for
+  example, all 34 sinks behind ``clksplit41017`` (channel 0's window) read
+  2.879 to 2.892 ns, and each of the 5-sink leaf buffers below the window's
+  fine gates lies within 0.03 ns.
+- The tap balance (``clock_balance.tcl``) compares each tap's latest sink
+  with the latest tap's, and aims at 0.08 ns, or 0.08 ns past the lead for
+  SRAM taps. Yet the trial still reports tap arrivals of 2.948 to
+  3.267 ns after balance (FLW-0961). So some taps end early by more than
+  its tolerance. The balance has a limit of eight passes, and its smallest
+  step is 0.17 ns (``sg13g2_buf_2``). Either may be the cause; neither has
+  been checked.
+- The within-tap balance targets each tap's own latest branch. A tap whose
+  latest sink is on time but whose other branches are early by less than
+  0.21 ns takes no cell, since the smallest step plus half the tolerance
+  is 0.21 ns.
