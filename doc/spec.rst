@@ -366,10 +366,14 @@ within the limit, and the trunk's and ribs' continuations stay on the first
 level; the taps beside the trunk hang from a buffer of their own. The tree builder
 builds only the leaf nets below the taps and the fine gates, with clusters of
 at most 8 sinks within 60 um. Early taps are then delayed with delay cells
-ahead of the tap, until every tap's latest sink is within 0.08 ns of the
-latest tap. Within each tap, a branch (fine gate or leaf buffer) whose latest
-sink is early against the tap's latest gets delay cells at its input in the
-same way; SRAM clock pins keep their lead. The trunks, ribs and delay-cell
+ahead of the tap, until no tap's latest sink is early against the latest tap
+by more than the smallest step (0.13 ns) and a margin of 0.02 ns; the SRAM
+taps aim at 0.05 ns ahead of the rest. Each tap's tree is then walked from
+the tap down against the same target: a branch (fine gate or leaf buffer)
+whose latest sink is early takes delay cells at its input, a branch on time
+is entered and its own branches are judged, and early registers on a net
+that also drives leaf buffers get a 16x buffer of their own, in groups of at
+most eight. SRAM clock pins keep their lead. The trunks, ribs and delay-cell
 nets take a routing rule of double width and spacing, and every clock net
 routes on Metal4 and Metal5.
 
@@ -419,7 +423,8 @@ margin. At the fast corner the spread scales to about 0.25 ns. A register
 pair without logic between them (a scan shift path) tolerates only its
 clock-to-output less the hold time and 0.05 ns of uncertainty, about 0.1 ns
 at the fast corner, so pairs on taps of different arrival get hold buffers,
-and taps are balanced to 0.08 ns to keep their number small. The root gates'
+and taps and the branches below them are balanced to within 0.15 ns (the
+smallest delay step and its margin) to keep their number small. The root gates'
 enable flops sit in the cluster, ahead of the tree, by design (see the root
 gate enable budget), and are outside the skew budget.
 

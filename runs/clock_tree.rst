@@ -530,3 +530,169 @@ Pointers for the next attempt, from the trial's tree-stage database:
   latest sink is on time but whose other branches are early by less than
   0.21 ns takes no cell, since the smallest step plus half the tolerance
   is 0.21 ns.
+
+Seventh attempt: a deeper balance and a smaller lead
+----------------------------------------------------
+
+Three readings on the seventh release run's databases set the aim.
+
+First, how well the tree stage predicts the extracted arrivals. The
+project's clock insertion script was run on the run's tree-stage database
+(``cts/cts.odb``, func, slow, placement parasitics) with the clock wire on
+each routing layer in turn (``CLOCK_WIRE_LAYER``), and each sink's arrival
+was compared with the run's hand-off extraction (13,121 sinks below the
+taps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire model at the tree stage
+     - spread, tree stage
+     - correlation with extraction
+     - per-sink change to extraction, 1st to 99th percentile / full range
+   * - Metal2
+     - 1.082 ns
+     - 0.557
+     - (0.126 ns standard deviation)
+   * - Metal3
+     - 0.737 ns
+     - 0.710
+     - (0.072 ns standard deviation)
+   * - Metal4 (the flow's model)
+     - 0.456 ns
+     - 0.861
+     - 0.195 / 0.278 ns
+   * - Metal5
+     - 0.622 ns
+     - 0.546
+     - (0.078 ns standard deviation)
+   * - Metal4 resistance x1.5, capacitance x1.12
+     - 0.551 ns
+     - 0.850
+     - 0.173 / 0.227 ns
+
+The flow's Metal4 model is the best of these, and scaling its resistance
+does not close the gap. The largest change is a whole branch: the packet
+unit's command registers (64 sinks) came 0.16 to 0.17 ns later once
+extracted. Their tap hangs 575 um (Manhattan) from its trunk repeater,
+behind a delay cell at the tap. At the tree stage that wire read 0.099 pF
+and 0.017 ns, with 0.067 ns of slew at the delay cell; extracted at the
+slow corner, with the double-width rule and an antenna diode, it read
+0.184 pF and 0.074 ns, with 0.175 ns of slew. The extraction gives that
+net 1,080 ohms in 18 segments, many of them vias at 20 ohms a cut (the
+technology LEF's value for Via1 to Via4), which placement parasitics do
+not count. Long tap wires therefore widen the spread once routed, and the
+tree stage has to leave room for it.
+
+Second, the SRAM read path once extracted. ``scripts/sram_paths.tcl`` on
+the run's hand-off database and extraction read a worst read-path setup
+slack of +0.802 ns at the slow corner (+0.859 ns at the tree stage), and a
+worst SRAM input hold slack of +0.084 ns fast and +0.262 ns slow. Routing
+took only 0.06 ns from the read path, so the lead of 0.30 ns was more than
+the read path needed.
+
+Third, where the tree-stage sinks sit. Of the 13,121 sinks, 271 were
+within 0.05 ns of the latest, most (10,758) between 0.10 and 0.25 ns before
+it, and 821 more than 0.30 ns before it, the SRAM pins among them.
+
+Changes to ``flow/scripts/clock_balance.tcl``:
+
+- Each tap's tree is walked from the tap down against the one target of the
+  tap balance (the latest tap, less the tap's lead). A branch whose latest
+  sink is early takes delay cells at its input; a branch on time is entered
+  and its own branches are judged. Before, a branch was judged only against
+  its own tap's latest sink, and only at the tap's loads.
+- Registers that hang on a net that also drives leaf buffers are a buffer's
+  delay ahead of their neighbours. Early ones get a 16x buffer of their
+  own, in groups of at most eight within 100 um.
+- A 16x buffer (0.13 ns into a 16x input) is the smallest step, and a place
+  takes the largest cell that leaves it at least 0.02 ns before its target.
+  Before, a place within 0.21 ns of its target took nothing.
+- The SRAM taps' lead is 0.05 ns (was 0.30 ns).
+
+Each trial was ``make cts THREADS=4`` in a clone of commit 6d6e597 with
+the changed file, on a copy of the seventh run's build folder up to
+placement, so that only the tree stage ran again. The last trial's file is
+that of commit 096b7a5 but for comments, with its lead given by
+``CLOCK_SRAM_LEAD_NS``. Figures are the project's scripts on each
+``cts/cts.odb``, with placement parasitics and the Metal4 clock wire,
+func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, slow
+     - seventh run (lead 0.30)
+     - walk, lead 0.30
+     - walk, lead 0.15
+     - walk, lead 0.05
+     - walk and groups, lead 0.15
+     - walk and groups, lead 0.05
+   * - delay cells at taps / in branches
+     - 1,357 / 31
+     - 1,553 / 302
+     - 1,546 / 302
+     - 1,558 / 302
+     - 1,546 / 426
+     - 1,558 / 426
+   * - spread below the taps
+     - 0.456 ns
+     - 0.465 ns
+     - 0.319 ns
+     - 0.308 ns
+     - 0.319 ns
+     - **0.195 ns**
+   * - earliest sinks
+     - SRAM pins, 2.812 ns
+     - SRAM pins, 2.831 ns
+     - SRAM pins, 2.978 ns
+     - channel dump registers, 2.988 ns
+     - SRAM pins, 2.978 ns
+     - bank 3's SRAM BIST clock pin, 3.101 ns
+   * - insertion (latest sink)
+     - 3.268 ns
+     - 3.296 ns
+     - 3.296 ns
+     - 3.296 ns
+     - 3.296 ns
+     - 3.296 ns
+   * - SRAM read setup slack
+     - +0.859 ns
+     - +0.848 ns
+     - +0.796 ns
+     - +0.643 ns
+     - +0.796 ns
+     - +0.643 ns
+   * - SRAM input hold slack, fast / slow
+     - +0.075 / +0.168 ns
+     - +0.087 / +0.159 ns
+     - +0.091 / +0.139 ns
+     - +0.072 / +0.077 ns
+     - +0.091 / +0.139 ns
+     - +0.072 / +0.077 ns
+   * - hold buffers at the tree stage
+     - 420
+     - 279
+     - 296
+     - 304
+     - 283
+     - 290
+
+With the walk, the SRAM pins come a leaf level (about 0.14 ns) before the
+registers on their own taps, so the lead at the pins is the tap lead plus
+that level. With a lead of 0.05 ns the earliest were registers on nets
+that otherwise drive leaf buffers (channel 4's dump registers, on a net
+two buffers below their fine gate), and with the groups the earliest is an
+SRAM pin again, 0.195 ns before the latest. The latest sink is now the host transmit FIFO's last entry
+(3.296 ns, 0.029 ns past the latest tap's 3.267 ns); why it passes the tap
+target has not been looked into. At the tree stage the flow's own setup
+after repair was -0.106 ns on ``u_clock_reset/chan_reg_enable[0]``'s scan
+input, a shift path timed at the functional period in the flow's
+constraints, against +0.001 ns in the seventh run; the ECO repairs on
+sign-off's modes.
+
+The walk with groups and a lead of 0.05 ns is the flow's balance from
+commit 096b7a5. If routing moves each sink as it did in the seventh run
+(1st to 99th percentile range 0.195 ns, full range 0.278 ns), 0.195 ns at
+the tree stage would come to between about 0.39 and 0.47 ns once routed.
+That is an estimate from the earlier run's changes, not a measurement.
