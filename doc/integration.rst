@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-seventh release run's final database with each corner's extraction at its RC
-corner (Seventh release run).
+eighth release run's final database with each corner's extraction at its RC
+corner (Eighth release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,38 +441,38 @@ corner (Seventh release run).
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.162
-     - 0.216
+     - 10.104
+     - 0.184
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 8.232
-     - 0.097
+     - 8.158
+     - 0.113
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.925
-     - 0.009
+     - 7.736
+     - 0.060
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
      - 8.695 ns maximum delay to the first synchronizer stage, no hold
-     - 2.069
+     - 2.017
      - none
    * - scan inputs, shift and capture
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 22.976
-     - 0.099
+     - 22.975
+     - 0.092
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 21.060
-     - 2.895
+     - 20.946
+     - 2.947
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -621,9 +621,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the seventh
+The figures below come from the power and IR scripts run on the eighth
 release run's final netlist with the slow-corner extraction at maximum RC
-(Seventh release run). Power is in mW, and the ratio is the standard cells'
+(Eighth release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -638,33 +638,33 @@ power over their full-load power.
      - VDD drop
      - VSS drop
    * - full load
-     - 36.53
+     - 39.53
      - 0.025
-     - 8.41
+     - 8.40
      - 100%
-     - 9.00 mV (0.83%)
-     - 4.62 mV (0.43%)
+     - 10.28 mV (0.95%)
+     - 4.76 mV (0.44%)
    * - four channels
-     - 21.46
+     - 23.47
      - 0.024
      - 7.39
-     - 58.7% (60% max)
-     - 6.12 mV (0.57%)
-     - 3.54 mV (0.33%)
+     - 59.4% (60% max)
+     - 6.43 mV (0.60%)
+     - 3.61 mV (0.33%)
    * - idle
-     - 3.44
+     - 3.77
      - 0.024
-     - 6.39
-     - 9.4% (15% max)
-     - 1.40 mV (0.13%)
-     - 1.04 mV (0.10%)
+     - 6.38
+     - 9.5% (15% max)
+     - 1.44 mV (0.13%)
+     - 1.29 mV (0.12%)
    * - 1.25 x full load
      -
      -
      -
      -
-     - 11.25 mV (1.04%)
-     - 5.77 mV (0.54%)
+     - 12.85 mV (1.19%)
+     - 5.95 mV (0.55%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -733,13 +733,15 @@ views.
 Limitations and open items
 ==========================
 
-The seventh release run (Seventh release run) ends in ``SIGNOFF PASS``.
-Setup and hold are met in every mode and at every corner. Electrical
-(slew, capacitance and fanout), clocks (clock slew and port skew), routing,
-DRC, LVS, parasitics and IR pass. The core clock insertion is 3.374 ns at
-the slow corner with maximum RC (2.217 ns typical, 1.526 ns fast), within
-the specification's 3.5 ns. One item of the project's own targets is open
-and must be closed or accepted before the part is released:
+The eighth release run (Eighth release run) ends in ``SIGNOFF PASS``, and
+every project script passes. Setup and hold are met in every mode and at
+every corner. Electrical (slew, capacitance and fanout), clocks (clock slew
+and port skew), routing, DRC, LVS, parasitics and IR pass. The core clock
+insertion is 3.381 ns at the slow corner with maximum RC (2.220 ns typical,
+1.526 ns fast), within the specification's 3.5 ns, and the arrivals below
+the taps spread over 0.381 ns (0.317 ns typical, 0.238 ns fast), within the
+0.5 ns skew budget. Two items concern the margins inside the part, and
+neither changes the port timing above:
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +750,12 @@ and must be closed or accepted before the part is released:
    * - Item
      - Figure
      - Effect on the receiving chip
-   * - clock arrival spread
-     - 0.611 ns below the taps at the slow corner against a budget of 0.5 ns
-     - none at the pins, where the port timing above is met; inside the
-       part it costs hold buffers
+   * - four-channel power share
+     - 59.4% of full load against the 60% target
+     - met, with 0.6 points of margin
+   * - setup on the routed layout before the ECO
+     - -0.672 ns on one channel path, met by the ECO (+0.153 ns at sign-off)
+     - none: the hand-off layout is the ECO's
 
 Two mutants survive in the verification (a stuck receive flag that only
 changes idle power, and a missing reset on a BIST start delay flop that the

@@ -696,3 +696,37 @@ commit 096b7a5. If routing moves each sink as it did in the seventh run
 (1st to 99th percentile range 0.195 ns, full range 0.278 ns), 0.195 ns at
 the tree stage would come to between about 0.39 and 0.47 ns once routed.
 That is an estimate from the earlier run's changes, not a measurement.
+
+The eighth release run (runs/release8.rst) built this tree from a clean
+checkout of commit 096b7a5, and its tree stage printed the same lines as
+the last trial. The spread at each later stage, against the seventh run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spread below the taps, func, slow
+     - seventh release run
+     - eighth release run
+   * - tree stage, placement parasitics, Metal4 clock wire
+     - 0.456 ns
+     - 0.195 ns
+   * - global route, global-route parasitics
+     - 0.629 ns
+     - 0.398 ns
+   * - routed, the ECO's extraction before its round
+     - 0.613 ns
+     - 0.361 ns
+   * - after the ECO (the ECO's own figure)
+     - 0.611 ns
+     - 0.381 ns
+   * - hand-off extraction, clock insertion script
+     - 0.611 ns slow, 0.445 typical, 0.338 fast
+     - **0.381 ns slow, 0.317 typical, 0.238 fast**
+
+Routing widened the spread by 0.186 ns from the tree stage, against
+0.155 ns in the seventh run, and the hand-off figure lies just under the
+estimate of 0.39 to 0.47 ns given above. The latest sink
+is again the packet unit's command write data (3.381 ns, the script's
+insertion figure), so the long tap wire named above still sets the top.
+The skew budget of 0.5 ns is met at every corner in every mode, and the
+clock insertion script passes.

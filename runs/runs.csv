@@ -55,3 +55,6 @@ release6-signoff-rerun,4271aeb,final,8,101397,0.049,0.0,0.006,0,0,,52.06,signoff
 trial-fanout,7a60e8f,final,8,101402,0.048,0.0,0.006,0,0,,52.06,make signoff in a clone of 7a60e8f on a copy of the sixth release run's stages: ECO rerun from the routed database with the fanout split (2 nets; 4 buffers; 39 min); first signoff killed by OOM beside the rerun; signoff run again alone (1 h 23 min): 29 passed; record fails (stale fifth-run figures; no --record); electrical 28 of 28; spread 0.719 ns (own script fails)
 trial-lift6,7a60e8f,ECO round 1,8,,-0.173,-0.173,0.011,0,0,,,"ECO with ECO_CLOCK_LIFT=1 on a copy of the sixth release run's routed database: 81 lift cells; spread 0.682 to 0.631 ns routed (0.502 before the route); latest sink 3.410 to 3.602 ns (over 3.5); fast hold +0.028; stopped in round 2 (runs/clock_tree.rst, Fifth attempt)"
 release7,df74eab,final,8,101352,0.183,0.0,0.009,0,0,,52.06,one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (3 h 50 min 50 s): SIGNOFF PASS (29 passed); make exit 2 on the project clock insertion script: spread 0.611 ns slow against 0.5; insertion 3.374/2.217/1.526 ns; hold buffers 739; power 36.530/21.460 (58.7%)/3.439 (9.4%) mW
+trial-walk,6d6e597,clock tree,8,,-0.106,-0.1,,,,,,"tree stage only, on a copy of the seventh release run's build up to placement, with the walk-down balance and sink groups of commit 096b7a5 and the SRAM lead at 0.05 ns: spread 0.195 ns (Metal4 wire estimate; 0.456 ns in the seventh run), read slack +0.643 ns, 290 hold buffers; with the lead at 0.15 ns 0.319 ns (runs/clock_tree.rst, Seventh attempt)"
+release8,096b7a5,final,8,101864,0.153,0.0,0.027,0,0,,52.06,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (4 h 4 min 11 s): SIGNOFF PASS (29 passed), make exit 0; spread 0.381/0.317/0.238 ns; insertion 3.381/2.220/1.526 ns; setup before the ECO -0.672 ns; hold buffers 673; power 39.530/23.470 (59.4%)/3.769 (9.5%) mW"
+trial-margin,74a11d5,clock tree,8,,-0.143,-0.1,,,,,,"tree stage only, on a copy of the eighth release run's build up to placement, with SETUP_SLACK_MARGIN=0.8 for the tree stage's repair: 30 endpoints under the margin, 33 cells resized up, 3 buffers, 2 endpoints left under the margin; channel 2 on to sec_chip_held +1.533 ns at the tree stage (+0.556 ns without); 291 hold buffers; not routed (runs/release8.rst, Setup before the ECO)"

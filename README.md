@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the seventh release run's placed cells by unit. The
+The picture shows the eighth release run's placed cells by unit. The
 eight channel engines have their own colours, code fetch is brown, the
 packet unit olive, and the clock tree, BIST and other shared logic grey.
 The nine SRAMs sit in the north, inside the pad ring. The supply grid and
@@ -21,45 +21,46 @@ mouths are the SRAM input trees.
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the seventh
-release run (`runs/release7.rst`). It was one `make signoff
-SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit df74eab on an
-empty build folder, started at 12:04:48 UTC. Sign-off's verdict:
+figure and the run that gave it. The release figures come from the eighth
+release run (`runs/release8.rst`). It was one `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit 096b7a5 on an
+empty build folder, started at 17:39:15 UTC. Sign-off's verdict:
 
     SIGNOFF PASS sundowner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-`make signoff` still exited with status 2 after 3 h 50 min 50 s, since the
-project's clock insertion script fails on the arrival spread below the
-taps: 0.611 ns at the slow corner against the skew budget of 0.5 ns, in
-every mode. Every other project script passes. The spread is open, in
-`signoff/pending` as `clock_spread`: the layout is signed off by
-`signoff`, but not every project script passes. `--record` wrote the run's figures into `runs/signoff.csv`.
+`make signoff` exited with status 0 after 4 h 4 min 11 s: sign-off passed
+and every project script passed, the clock insertion script with its
+spread included. `--record` wrote the run's figures into `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.183 ns slow, +2.642 typical, +3.139 fast; shift and capture +1.722 slow (TNS 0 everywhere); before the ECO -0.034 ns slow (channel 2 `on` to `sec_chip_held`) | seventh release, `signoff` slack and ECO report |
-| hold, every mode and corner | >= 0 | met: func +0.209 ns slow, +0.131 typical, +0.009 fast; shift and capture +0.039 fast | seventh release, `signoff` slack |
-| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | seventh release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | met: 83.6 ps, clocks 21 of 21 items | seventh release, `signoff` clocks |
-| port skew | <= 1.2 ns | met: 0.303 ns | seventh release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.009 ns (host transmit, fast), worst setup +2.069 ns (resets, slow) | seventh release, port slack script (`make port-slack`, run afterwards in the same clone) |
-| core clock insertion from the pad | <= 3.5 ns | 3.374 ns slow (maximum RC), 2.217 ns typical, 1.526 ns fast, extracted, every mode: met, 126 ps under | seventh release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.611 ns slow, 0.445 typical, 0.338 fast: missed at slow | seventh release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.4% (3.439 of 36.530 mW) | seventh release, power script |
-| four-channel standard-cell power | <= 60% of full load | 58.7% (21.460 of 36.530 mW) | seventh release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.04%, VSS 0.54% at the pads; `signoff` ir passes (4.84 mV, 0.45%) | seventh release, IR script and `signoff` ir |
-| flops behind clock gates | >= 95% | 97.82% | seventh release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | seventh release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | seventh release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | seventh release, power script's bench run |
-| starting core utilization | 52% | 52.06% at floorplan | seventh release, utilization script |
-| global route | no overflow | none (9.46 m of wire) | seventh release, global route |
-| detailed route | no marker | 0 at the routing stage (59 min on twelve threads) and after the ECO | seventh release, routing stage, ECO and `signoff` routing (5 of 5) |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | seventh release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | seventh release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | seventh release, `signoff` coverage |
-| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | seventh release, `signoff` goals |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.153 ns slow, +2.597 typical, +3.100 fast; shift and capture +1.701 slow (TNS 0 everywhere); before the ECO -0.672 ns slow (channel 2 `on` to `sec_chip_held`) | eighth release, `signoff` slack and ECO report |
+| hold, every mode and corner | >= 0 | met: func +0.170 ns slow, +0.111 typical, +0.027 fast; shift and capture +0.027 fast | eighth release, `signoff` slack |
+| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | eighth release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: 77.5 ps, clocks 21 of 21 items | eighth release, `signoff` clocks |
+| port skew | <= 1.2 ns | met: 0.421 ns | eighth release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.060 ns (host transmit, fast), worst setup +2.017 ns (resets, slow) | eighth release, port slack script (`make port-slack`, run afterwards in the same clone) |
+| core clock insertion from the pad | <= 3.5 ns | 3.381 ns slow (maximum RC), 2.220 ns typical, 1.526 ns fast, extracted, every mode: met, 119 ps under | eighth release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.381 ns slow, 0.317 typical, 0.238 fast, every mode: met | eighth release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.5% (3.769 of 39.530 mW) | eighth release, power script |
+| four-channel standard-cell power | <= 60% of full load | 59.4% (23.470 of 39.530 mW) | eighth release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.19%, VSS 0.55% at the pads; `signoff` ir passes (5.16 mV, 0.48%) | eighth release, IR script and `signoff` ir |
+| flops behind clock gates | >= 95% | 97.82% | eighth release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | eighth release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | eighth release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | eighth release, power script's bench run |
+| starting core utilization | 52% | 52.06% at floorplan | eighth release, utilization script |
+| global route | no overflow | none (9.51 m of wire) | eighth release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 24 min on twelve threads) and after the ECO | eighth release, routing stage, ECO and `signoff` routing (5 of 5) |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | eighth release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | eighth release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | eighth release, `signoff` coverage |
+| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | eighth release, `signoff` goals |
 
+The seventh release run (`runs/release7.rst`, commit df74eab) ended in
+`SIGNOFF PASS`, but `make signoff` exited with status 2 on the project's
+clock insertion script: the spread below the taps was 0.611 ns at the slow
+corner against the 0.5 ns budget.
 The sixth release run (`runs/release6.rst`, commit 4271aeb) gave no
 verdict, because the disk filled during sign-off. Run again on its layout,
 sign-off failed on fanout at two SRAM input channel mouths, and the seventh
@@ -191,41 +192,42 @@ Closed by the seventh release run (`runs/release7.rst`, commit df74eab):
   the SRAM input trees keep each mouth within eight loads (commit 85689ea).
   The ECO found no core net over eight loads to split (commit 7a60e8f).
   Electrical passes 28 of 28 items.
-- `runs/signoff.csv` holds the seventh run's figures, written by
-  `--record`.
-- Insertion: 3.374 ns at the slow corner, 126 ps under 3.5 ns (43 ps in
-  the sixth run).
 
-Committed after the seventh release run, not through a release run:
+Closed by the eighth release run (`runs/release8.rst`, commit 096b7a5):
 
-- `scripts/clock_insertion.tcl` judges the insertion limit even when the
-  spread misses at the same corner (commit 0b05024). Before that change, a
-  spread miss hid an insertion miss at that corner. The seventh run's
-  insertion figures were printed and were within the limit.
-- `measure-cases` creates its folder first and requires each bad-input
-  case's own FAIL line (commit 3f3a459). On the seventh run's empty build
-  folder, the ungated-flops case had failed on a missing folder rather
-  than on its planted miss.
-
-- `flow/scripts/clock_balance.tcl` takes `CLOCK_SRAM_LEAD_NS` for a trial
-  lead of the SRAM taps, with the default unchanged at 0.30 ns (commit
-  5aa3dde). That is the only flow file that changed after df74eab, so
-  `make` at HEAD reruns from the tree stage. The layout it builds has not
-  been through a release run.
+- Arrival spread below the taps: 0.381 ns at the slow corner (maximum RC),
+  0.317 ns typical and 0.238 ns fast, in every mode, within the skew
+  budget of 0.5 ns (0.611 ns in the seventh run). The clock balance walks
+  each tap's tree down against one target, gives early registers beside
+  leaf buffers a buffer of their own, and leads the SRAM taps by 0.05 ns
+  in place of 0.30 ns (`runs/clock_tree.rst`, Seventh attempt). The spread
+  was 0.195 ns at the tree stage and 0.361 ns on the routed database
+  before the ECO.
+- `make signoff` passes as a whole: sign-off and every project script
+  pass from one run on a clean checkout (exit status 0, 4 h 4 min 11 s).
+- Insertion: 3.381 ns at the slow corner, 119 ps under 3.5 ns.
+- The clock insertion script judges the insertion limit even when the
+  spread misses (commit 0b05024), `measure-cases` requires each planted
+  failure's own FAIL line (commit 3f3a459), and the clock balance takes
+  `CLOCK_SRAM_LEAD_NS` for a trial lead (commit 5aa3dde). All three are in
+  the run's commit.
+- Hold buffers: 673 (290 at the tree stage, 383 in the ECO), against 739.
+- `runs/signoff.csv` holds the eighth run's figures, written by `--record`.
 
 Open:
 
-- Arrival spread below the taps: 0.611 ns at the slow corner against the
-  skew budget of 0.5 ns (`signoff/pending`: five routed attempts, and one at the tree stage in `runs/clock_tree.rst`, Where the spread comes from). The fifth, the
-  ECO's clock lift on the sixth run's routed database, raised the latest
-  sink over 3.5 ns (`runs/clock_tree.rst`, Fifth attempt). The project's
-  clock insertion script fails on the spread, so `make signoff` exits
-  non-zero.
-- Setup before the ECO: -0.034 ns at the slow corner on the routed
-  database (channel 2 `on` to its window's `sec_chip_held`), against the
-  aim of WNS >= 0 before the ECO. The capture clock reaches the window
-  register 0.28 ns before the launch clock reaches `on`, so this miss comes
-  from the same spread. One ECO round meets it (+0.183 ns).
+- Setup before the ECO: -0.672 ns at the slow corner on the routed
+  database (channel 2 `on` to its window's `sec_chip_held`, -0.034 ns in
+  the seventh run), against the aim of WNS >= 0 before the ECO. The path's
+  weak gates (`sg13g2_nand2b_1` and `sg13g2_inv_1`) drive 370 um nets that
+  the tree stage reads at 0.07 pF and routing made 0.09 to 0.14 pF; the
+  clock adds 0.06 ns. The ECO's weak-driver sizing meets it in one round
+  (+0.153 ns). A tree-stage setup margin of 0.8 ns, tried at the tree stage
+  only, resized 33 cells and gave the path +1.533 ns there; it has not been
+  routed (`runs/release8.rst`, Setup before the ECO).
+- Four-channel standard-cell power: 59.4% of full load, 0.6 points under
+  the 60% limit (58.7% in the seventh run). The balance's added clock cells
+  raised full-load power from 36.530 to 39.530 mW.
 - The project's clock slew script finds no clock-path slew limit in the
   SDC and judges nothing (NOTE lines); sign-off's clocks group judges clock
   slew at 150 ps.
@@ -233,5 +235,6 @@ Open:
   103 is equivalent by sign-off's own proof, which needs 39 s of CPU at the
   current RTL against its limit of 25 s.
 
-Figures in this README come from the seventh release run at commit df74eab
-unless a row names another run.
+Figures in this README come from the eighth release run at commit 096b7a5
+unless a row names another run. The commits after 096b7a5 change records
+and documents only, so `make` at HEAD builds the same layout.
