@@ -42,7 +42,7 @@ release4-eco-again,3b8d8ac,ECO,8,,,,,,,,,same clone and routed database; neighbo
 pin-side-capture-route,3321962,detailed route,8,,-0.476,-1.00,,0,0,,,scratch route of the pin-side placement (six threads; 2 h 03 min); read before any ECO; bank 7 read capture +1.046 ns (fourth release run -0.970); worst now bank 5 fine gate enable -0.48 and sec_chip_held -0.26
 pin-side-capture-eco,f815c4c,ECO,8,,0.062,0.0,0.063,0,0,,,scratch ECO on the pin-side route (six threads; 2 h 14 min); two rounds; no pin without access point; spread below the taps 0.602 ns on the ECO extraction; not taken to sign-off
 fine-gate-enable-grt,f7b0685,global route,8,,-0.138,-0.30,,0,,,,bank register enables ahead of the arbiter; fine gate enables worst +0.188 to +2.886 ns at global route; new worst: root gate enable recovery -0.14 ns (placement); scratch
-sec-chip-select-grt,f7b0685,global route,8,,-0.166,-0.25,,0,,,,scratch with an epoch-last secondary-chip select as well: channel 1 sec_chip_held -0.06 ns, synthesis merged the selects; not kept
+sec-chip-select-grt,f7b0685,global route,8,,-0.166,-0.25,,0,,,scratch with an epoch-last secondary-chip select as well: channel 1 sec_chip_held -0.06 ns, synthesis merged the selects; not kept
 release5-route,f815c4c,detailed route,8,,-0.383,-0.990,-0.195,0,0,,,one make signoff from a clean clone; ECO's before figures with RC corners; 1 h 46 min on eight threads; 1 antenna net (clock trunk of the host transmit buffer)
 release5-eco,f815c4c,ECO,8,,-0.149,-1.148,0.077,0,0,,,two rounds in 2 h 01 min; 23 drivers buffered; 1 clock net with 2 drivers; 337 + 114 hold buffers; packet unit paths left 0.149 ns short; spread 0.644 ns
 release5-signoff,f815c4c,final,8,,-0.149,,0.015,0,0,1.806,52.09,SIGNOFF FAIL (28 passed; slack failed: func slow -0.149 ns on 9 packet unit endpoints); clocks and electrical pass; insertion 3.362 ns slow; spread 0.644 ns (own script fails); 6 h 07 min
