@@ -139,8 +139,8 @@ Closed since the first full pass:
 - `make signoff` runs from a clean checkout, with the hand-off views, their
   manifest, the three-load power and IR script and the integration datasheet
   (doc/integration.rst).
-- CI (`bash .ci/run`) passed in 12 min 15 s in a fresh clone with an empty
-  HOME at commit a3d92a3.
+- CI (`bash .ci/run`) passed in 14 min 41 s in a fresh clone with an empty
+  HOME at commit b18d539.
 
 Closed by the third release run:
 
