@@ -132,7 +132,14 @@ export CTS_BUF_DISTANCE       = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.08
-export SETUP_SLACK_MARGIN     = 0.0
+# The tree stage reads placement parasitics. On the eighth release run's
+# worst routed path (channel 2 `on` to its window's `sec_chip_held`)
+# routing added 0.58 ns to the data path and 0.06 ns to the clock, on
+# weak gates that drive 370 um nets read at 0.07 pF and routed at 0.09
+# to 0.14 pF. A setup margin of 0.8 ns at the tree stage's repair
+# covers that and leaves 0.16 ns; at the tree stage it resized 33 cells
+# and inserted 3 buffers (runs/release8.rst, Setup before the ECO).
+export SETUP_SLACK_MARGIN     = 0.8
 
 # ------------------------------------------------------------------
 # Routing

@@ -18,11 +18,6 @@ proc set_max_transition {args} {
 set measure_script [info script]
 source [file dirname $measure_script]/clock_session.tcl
 
-if {![llength $clock_path_limits]} {
-  puts "NOTE $mode $corner: $sdc_file sets no set_max_transition -clock_path, so no clock-tree slew limit applies"
-  exit 0
-}
-
 # Limit of each clock, in the session's time unit
 set limits [dict create]
 foreach entry $clock_path_limits {
@@ -56,6 +51,25 @@ foreach net [sta::find_all_clk_nets] {
 }
 if {![llength $pins]} {
   error "no clock network in $design"
+}
+
+# Without a clock-path limit in the SDC the worst slew is reported and
+# nothing is judged. The specification's 150 ps at register clock pins
+# (typical corner) is judged by sign-off's clocks group.
+if {![llength $clock_path_limits]} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "FIGURE clock_slew_%s_%s_ps %.0f" $mode $corner [expr {1000.0 * $worst}]]
+  puts [format "NOTE %s %s: %s sets no set_max_transition -clock_path, so no clock-tree slew limit applies; worst of %d clock-network pins %.3f ns at %s, parasitics %s" \
+    $mode $corner $sdc_file [llength $pins] $worst $worst_pin $parasitics]
+  exit 0
 }
 
 # Slew against the tightest limit of the pin's clocks
