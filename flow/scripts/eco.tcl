@@ -31,6 +31,7 @@ source [file join [file dirname [info script]] cut_resistance.tcl]
 # 0.891 ns and hold 0.461 ns short, after the round's route of the
 # trunk nets (runs/clock_tree.rst, Spread balanced on extracted wires).
 source [file join [file dirname [info script]] clock_lift.tcl]
+source [file join [file dirname [info script]] port_register_clock.tcl]
 set ::clock_lift_on [expr {[info exists ::env(ECO_CLOCK_LIFT)] && $::env(ECO_CLOCK_LIFT) eq "1"}]
 
 # One extraction serves both corners, each read by its own read_spef,
@@ -228,75 +229,12 @@ proc split_by_location {loads span} {
                  [split_by_location [lrange $sorted $half end] $span]]
 }
 
-# The driver of a net, found by its output pin, since insert_buffer
-# appends a number to the name that it is given.
-proc net_driver {pin} {
-  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-}
-
 proc clock_adjustments {} {
-  global block report
+  global report
 
-  set core_clock_pins [all_registers -clock core_clk -clock_pins]
-  set arrivals [dict create]
-  foreach pin $core_clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      dict set arrivals $pin $arrival
-    }
-  }
-  set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  utl::info FLW 953 [format "core_clk: %d register clock pins, mean arrival %.3f ns (slow)" \
-    [dict size $arrivals] $mean_arrival]
-
-  # Port registers on the trunk
-  # The channel and packet enable registers beside the root gates hang on
-  # the trunk, 2.0 ns before the mean arrival of the port registers at the
-  # slow corner, where the specification's port skew allows 1.2 ns from the
-  # mean in the scan modes, in which every scan flop is a port register.
-  # Their only loads are the root gates' enables, which the trunk clocks
-  # 0.8 to 1.0 ns after the pad, a whole period after the launch. Each such
-  # group gets delay cells ahead of its clock pins, up to 0.5 ns before the
-  # mean. Flops only: a lockup latch keeps its place in the tree.
-  set port_skew_lead  0.5
-  set port_skew_limit 1.0
-  set delay_stage     0.65
-  set early_groups [dict create]
-  dict for {pin arrival} $arrivals {
-    if {$arrival >= $mean_arrival - $port_skew_limit} continue
-    set cell [get_cells -of_objects $pin]
-    if {[string match *dl?rq* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend early_groups $net [list $pin $arrival]
-  }
-  set port_delay_cells 0
-  dict for {net members} $early_groups {
-    set earliest [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
-    set stages [expr {max(1, int(round(($mean_arrival - $port_skew_lead - $earliest) / $delay_stage)))}]
-    set pins [lmap member $members { lindex $member 0 }]
-    set xs {}
-    set ys {}
-    foreach member $members {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $member 0]]]
-      set box [$inst getBBox]
-      lappend xs [ord::dbu_to_microns [$box xMin]]
-      lappend ys [ord::dbu_to_microns [$box yMin]]
-    }
-    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
-      -location $location -buffer_name clkport -net_name clkport_net
-    set input [get_pins [get_full_name [net_driver [lindex $pins 0]]]/A]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] \
-        -load_pins $input -location $location -buffer_name clkportdelay -net_name clkportdelay_net
-      set input [get_pins [get_full_name [net_driver $input]]/A]
-      incr port_delay_cells
-    }
-    utl::info FLW 954 [format "%d port registers on %s from %.3f ns: %d delay cells and a driver" \
-      [llength $members] $net $earliest $stages]
-  }
-
-  puts $report "clock: $port_delay_cells port register delay cells on [dict size $early_groups] nets"
+  # Port registers on the trunk (port_register_clock.tcl)
+  lassign [port_register_clock] port_delay_cells port_groups
+  puts $report "clock: $port_delay_cells port register delay cells on $port_groups nets"
 }
 
 # Slow clock sinks

@@ -99,6 +99,12 @@ utl::info FLW 936 "Inserted $split_count clock split buffers"
 # Tap balance
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Port registers on the trunk
+source [file join [file dirname [info script]] port_register_clock.tcl]
+estimate_parasitics -placement
+lassign [port_register_clock] port_delay_cells port_groups
+utl::info FLW 938 "Port registers on the trunk: $port_delay_cells delay cells on $port_groups clock nets"
+
 # Data net repair
 # The tree builder moves clock gates towards their sinks, up to 1.4 mm
 # from the logic that drives their enables (5.9 ns of slew on a sample
