@@ -425,8 +425,13 @@ clock-to-output less the hold time and 0.05 ns of uncertainty, about 0.1 ns
 at the fast corner, so pairs on taps of different arrival get hold buffers,
 and taps and the branches below them are balanced to within 0.15 ns (the
 smallest delay step and its margin) to keep their number small. The root gates'
-enable flops sit in the cluster, ahead of the tree, by design (see the root
-gate enable budget), and are outside the skew budget.
+enable flops sit in the cluster and hang on the trunk ahead of the taps (see
+the root gate enable budget), outside the skew budget. In the scan modes
+every scan flop is a port register, held to 1.2 ns from the mean arrival, so
+the tree stage gives each trunk net of such flops a driver and delay cells
+ahead of their clock pins, in steps of about 0.65 ns aimed at 0.5 ns before
+the mean arrival at the slow corner (three delay cells on each of three nets,
+which bring them from 0.8 ns to about 2.4 ns against a mean of 3.2 ns).
 
 Resets
 ======
@@ -888,9 +893,11 @@ gate level and 0.52 ns per mm of buffered wire (1.6 ns for 3.1 mm).
    * - root gate enable
      - one cycle, 2.7 mm and one OR
      - The source register is clocked late in the tree (3.5 ns) and the
-       enable flop at the root (0.5 ns), which costs 3.5 x 1.05 -
-       0.5 x 0.95 = 3.2 ns. 8.695 - 0.26 - 0.45 - 3.2 - 1.5 (2.7 mm) - 1.0
-       (an OR of up to 13 bits) leaves 2.3 ns.
+       enable flop on the trunk behind its delay cells (2.4 ns, see Core
+       clock tree), which costs 3.5 x 1.05 - 2.4 x 0.95 = 1.4 ns. 8.695 -
+       0.26 - 0.45 - 1.4 - 1.5 (2.7 mm) - 1.0 (an OR of up to 13 bits)
+       leaves 4.1 ns. The enable flop's output reaches its root gate, which
+       the trunk clocks 0.8 to 1.0 ns after the pad, a whole period later.
    * - core clock insertion
      - 3.5 ns or less
      - From the pad (up to 0.37 ns) to bank 0's clock pin, about 2.9 mm away

@@ -140,6 +140,9 @@ export HOLD_SLACK_MARGIN      = 0.08
 # covers that and leaves 0.16 ns; at the tree stage it resized 33 cells
 # and inserted 3 buffers (runs/release8.rst, Setup before the ECO).
 export SETUP_SLACK_MARGIN     = 0.8
+# WEAK_DRIVER_SLACK, when given (make cts WEAK_DRIVER_SLACK=1.3), sizes up
+# weak drivers on the tree stage's near-critical paths before the margin
+# repair (post_cts.tcl). The release flow leaves it unset.
 
 # ------------------------------------------------------------------
 # Routing

@@ -38,13 +38,13 @@ FLOW_PLACE_INPUTS     = $(FLOW_BUILD)/floorplan/inputs.sha1 \
 FLOW_CTS_INPUTS       = $(FLOW_BUILD)/place/inputs.sha1 \
                         $(addprefix $(FLOW_ROOT)/flow/scripts/, \
                           pre_cts.tcl post_cts.tcl clock_balance.tcl sram_inputs.tcl \
-                          port_register_clock.tcl)
+                          port_register_clock.tcl weak_drivers.tcl)
 FLOW_ROUTE_INPUTS     = $(FLOW_BUILD)/cts/inputs.sha1 \
                         $(addprefix $(FLOW_ROOT)/flow/scripts/, \
                           global_route.tcl detail_route.tcl tm2_keep_out.tcl)
 FLOW_ECO_INPUTS       = $(FLOW_BUILD)/route/inputs.sha1 \
                         $(addprefix $(FLOW_ROOT)/flow/scripts/, eco.tcl clock_lift.tcl \
-                          port_register_clock.tcl tm2_keep_out.tcl cut_resistance.tcl)
+                          port_register_clock.tcl weak_drivers.tcl tm2_keep_out.tcl cut_resistance.tcl)
 FLOW_FINAL_INPUTS     = $(FLOW_BUILD)/eco/inputs.sha1 \
                         $(FLOW_ROOT)/flow/scripts/fill.py
 FLOW_VIEWS_INPUTS     = $(FLOW_BUILD)/final/inputs.sha1 \

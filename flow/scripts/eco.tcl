@@ -32,6 +32,7 @@ source [file join [file dirname [info script]] cut_resistance.tcl]
 # trunk nets (runs/clock_tree.rst, Spread balanced on extracted wires).
 source [file join [file dirname [info script]] clock_lift.tcl]
 source [file join [file dirname [info script]] port_register_clock.tcl]
+source [file join [file dirname [info script]] weak_drivers.tcl]
 set ::clock_lift_on [expr {[info exists ::env(ECO_CLOCK_LIFT)] && $::env(ECO_CLOCK_LIFT) eq "1"}]
 
 # One extraction serves both corners, each read by its own read_spef,
@@ -536,26 +537,10 @@ proc split_high_fanout {round} {
 # output pin of a cell of drive 1 or 2 is resized; its footprint keeps
 # the pins, and the legalization moves it where it grows.
 proc size_weak_drivers {round} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0 -format full
-  set text [sta::redirect_string_end]
-  set resized {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*([0-9.]+)\s+[0-9.]+\s+[\^v]\s+(\S+)/(X|Y)\s+\((sg13g2_\w+?)_([12])\)} $line -> delay inst pin family size]} {
-      continue
-    }
-    if {$delay < 0.35 || [dict exists $resized $inst]} continue
-    set bigger ""
-    foreach candidate [list ${family}_4 ${family}_2] {
-      if {$candidate ne "${family}_$size" && [get_lib_cells -quiet */$candidate] ne ""} {
-        set bigger $candidate
-        break
-      }
-    }
-    if {$bigger eq ""} continue
-    replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
-    dict set resized $inst $bigger
-    utl::info FLW 966 [format "Round %d: %s (%s_%s, %.2f ns) resized to %s" $round $inst $family $size $delay $bigger]
+  set resized [size_weak_drivers_on 0.0 0.35 {-group_path_count 100 -endpoint_path_count 1}]
+  dict for {inst change} $resized {
+    lassign $change old bigger delay
+    utl::info FLW 966 [format "Round %d: %s (%s, %.2f ns) resized to %s" $round $inst $old $delay $bigger]
   }
   return [dict size $resized]
 }

@@ -139,6 +139,31 @@ foreach port [get_ports {smp_i[*] smp_q[*] host_rx_valid host_rx_data[*] scan_in
 }
 utl::info FLW 937 "Inserted $delay_count port input delay cells"
 
+# Weak drivers on near-critical paths (only with WEAK_DRIVER_SLACK set)
+# The eighth release run's channel 2 path lost 1.23 ns from the tree
+# stage to the routed extraction, most of it in 1x gates that drive
+# 370 um nets, which a margin repair leaves once their path clears the
+# margin at placement parasitics. With WEAK_DRIVER_SLACK (ns) set, each
+# endpoint's five worst paths under that slack are read twice, and a
+# drive 1 or 2 cell with a stage of 0.35 ns or more takes the next larger
+# cell of its footprint, before the margin repair. The flow leaves it
+# unset: it was judged at global route only (runs/setup_before_eco.rst).
+if {[info exists ::env(WEAK_DRIVER_SLACK)] && $::env(WEAK_DRIVER_SLACK) ne ""} {
+  source [file join [file dirname [info script]] weak_drivers.tcl]
+  set weak_count 0
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set weak_resized [size_weak_drivers_on $::env(WEAK_DRIVER_SLACK) 0.35 \
+      {-group_path_count 1000 -endpoint_path_count 5 -unique_paths_to_endpoint}]
+    dict for {inst change} $weak_resized {
+      puts "Weak driver, pass $pass: $inst [join $change { }]"
+    }
+    incr weak_count [dict size $weak_resized]
+  }
+  estimate_parasitics -placement
+  utl::info FLW 939 "Weak drivers on near-critical paths resized: $weak_count"
+}
+
 repair_timing_helper
 detailed_placement
 
