@@ -58,3 +58,6 @@ release7,df74eab,final,8,101352,0.183,0.0,0.009,0,0,,52.06,one make signoff SIGN
 trial-walk,6d6e597,clock tree,8,,-0.106,-0.1,,,,,,"tree stage only, on a copy of the seventh release run's build up to placement, with the walk-down balance and sink groups of commit 096b7a5 and the SRAM lead at 0.05 ns: spread 0.195 ns (Metal4 wire estimate; 0.456 ns in the seventh run), read slack +0.643 ns, 290 hold buffers; with the lead at 0.15 ns 0.319 ns (runs/clock_tree.rst, Seventh attempt)"
 release8,096b7a5,final,8,101864,0.153,0.0,0.027,0,0,,52.06,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (4 h 4 min 11 s): SIGNOFF PASS (29 passed), make exit 0; spread 0.381/0.317/0.238 ns; insertion 3.381/2.220/1.526 ns; setup before the ECO -0.672 ns; hold buffers 673; power 39.530/23.470 (59.4%)/3.769 (9.5%) mW"
 trial-margin,74a11d5,clock tree,8,,-0.143,-0.1,,,,,,"tree stage only, on a copy of the eighth release run's build up to placement, with SETUP_SLACK_MARGIN=0.8 for the tree stage's repair: 30 endpoints under the margin, 33 cells resized up, 3 buffers, 2 endpoints left under the margin; channel 2 on to sec_chip_held +1.533 ns at the tree stage (+0.556 ns without); 291 hold buffers; not routed (runs/release8.rst, Setup before the ECO)"
+release9-stopped,649b59e,global route,8,,-0.106,-0.106,,0,,,,"release run with the tree-stage setup margin of 0.8 ns only, stopped at 23:00 UTC in detailed routing once its global route showed the trunk register miss: tree stage 30 endpoints repaired, 33 cells resized, 3 buffers, 290 hold buffers; global route (func SDC, slow) chan_reg_enable[0] scan input -0.106 ns, channel 2 on to sec_chip_held +1.383 ns (runs/setup_before_eco.rst)"
+trial-weak-drivers,c164411,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=3 WEAK_DRIVER_SLACK=1.3 on a copy of the ninth release run's build up to placement: 60 weak drivers resized at the tree stage, 284 hold buffers; worst into sec_chip_held +1.408/+1.550/+1.553 ns in channels 2/4/6 (+0.757/+0.672/+0.603 ns in the release run); worst setup +0.765 ns (SRAM read capture); not routed (runs/setup_before_eco.rst)"
+release9-route,b2ed639,detailed route,8,,-0.095,-0.095,-0.172,0,0,,,"ECO's before figures at sign-off's RC corners: slow setup -0.095 ns on one endpoint (channel 2 on to sec_chip_held, weak nand2b_1 and inv_1), slow hold -0.005 ns, fast hold -0.172 ns (TNS -1.274, smp_rst_n into its synchronizers); spread below the taps 0.484 ns; 0 markers, 0 antenna nets; 1 h 17 min on twelve threads (runs/release9.rst)"
