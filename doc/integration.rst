@@ -621,9 +621,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the eighth
+The figures below come from the power and IR scripts run on the ninth
 release run's final netlist with the slow-corner extraction at maximum RC
-(Eighth release run). Power is in mW, and the ratio is the standard cells'
+(Ninth release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -642,20 +642,20 @@ power over their full-load power.
      - 0.025
      - 8.40
      - 100%
-     - 10.28 mV (0.95%)
-     - 4.76 mV (0.44%)
+     - 10.81 mV (1.00%)
+     - 4.81 mV (0.45%)
    * - four channels
-     - 23.47
+     - 23.46
      - 0.024
      - 7.39
-     - 59.4% (60% max)
-     - 6.43 mV (0.60%)
-     - 3.61 mV (0.33%)
+     - 59.3% (60% max)
+     - 6.55 mV (0.61%)
+     - 3.67 mV (0.34%)
    * - idle
-     - 3.77
+     - 3.78
      - 0.024
      - 6.38
-     - 9.5% (15% max)
+     - 9.6% (15% max)
      - 1.44 mV (0.13%)
      - 1.29 mV (0.12%)
    * - 1.25 x full load
@@ -663,8 +663,8 @@ power over their full-load power.
      -
      -
      -
-     - 12.85 mV (1.19%)
-     - 5.95 mV (0.55%)
+     - 13.51 mV (1.25%)
+     - 6.02 mV (0.56%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -733,15 +733,15 @@ views.
 Limitations and open items
 ==========================
 
-The eighth release run (Eighth release run) ends in ``SIGNOFF PASS``, and
-every project script passes. Setup and hold are met in every mode and at
-every corner. Electrical (slew, capacitance and fanout), clocks (clock slew
-and port skew), routing, DRC, LVS, parasitics and IR pass. The core clock
-insertion is 3.381 ns at the slow corner with maximum RC (2.220 ns typical,
-1.526 ns fast), within the specification's 3.5 ns, and the arrivals below
-the taps spread over 0.381 ns (0.317 ns typical, 0.238 ns fast), within the
-0.5 ns skew budget. Two items concern the margins inside the part, and
-neither changes the port timing above:
+The ninth release run (Ninth release run) ends in ``SIGNOFF PASS``, and
+every project script passes. Setup and hold are met in every mode and at every corner.
+Electrical (slew, capacitance and fanout), clocks (clock slew and port
+skew), routing, DRC, LVS, parasitics and IR pass. The core clock insertion
+is 3.478 ns at the slow corner with maximum RC (2.299 ns typical, 1.593 ns
+fast), within the specification's 3.5 ns, and the arrivals below the taps
+spread over 0.470 ns (0.377 ns typical, 0.305 ns fast), within the 0.5 ns
+skew budget. Three items concern the margins inside the part, and none
+changes the port timing above:
 
 .. list-table::
    :header-rows: 1
@@ -750,11 +750,16 @@ neither changes the port timing above:
    * - Item
      - Figure
      - Effect on the receiving chip
+   * - core clock insertion
+     - 3.478 ns at the slow corner against 3.5 ns
+     - met, with 22 ps of margin; the port timing above already includes
+       the insertion
    * - four-channel power share
-     - 59.4% of full load against the 60% target
-     - met, with 0.6 points of margin
+     - 59.3% of full load against the 60% target
+     - met, with 0.7 points of margin
    * - setup on the routed layout before the ECO
-     - -0.672 ns on one channel path, met by the ECO (+0.153 ns at sign-off)
+     - -0.095 ns on one channel path, met by the ECO (+0.592 ns at
+       sign-off)
      - none: the hand-off layout is the ECO's
 
 Two mutants survive in the verification (a stuck receive flag that only

@@ -61,3 +61,5 @@ trial-margin,74a11d5,clock tree,8,,-0.143,-0.1,,,,,,"tree stage only, on a copy 
 release9-stopped,649b59e,global route,8,,-0.106,-0.106,,0,,,,"release run with the tree-stage setup margin of 0.8 ns only, stopped at 23:00 UTC in detailed routing once its global route showed the trunk register miss: tree stage 30 endpoints repaired, 33 cells resized, 3 buffers, 290 hold buffers; global route (func SDC, slow) chan_reg_enable[0] scan input -0.106 ns, channel 2 on to sec_chip_held +1.383 ns (runs/setup_before_eco.rst)"
 trial-weak-drivers,c164411,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=3 WEAK_DRIVER_SLACK=1.3 on a copy of the ninth release run's build up to placement: 60 weak drivers resized at the tree stage, 284 hold buffers; worst into sec_chip_held +1.408/+1.550/+1.553 ns in channels 2/4/6 (+0.757/+0.672/+0.603 ns in the release run); worst setup +0.765 ns (SRAM read capture); not routed (runs/setup_before_eco.rst)"
 release9-route,b2ed639,detailed route,8,,-0.095,-0.095,-0.172,0,0,,,"ECO's before figures at sign-off's RC corners: slow setup -0.095 ns on one endpoint (channel 2 on to sec_chip_held, weak nand2b_1 and inv_1), slow hold -0.005 ns, fast hold -0.172 ns (TNS -1.274, smp_rst_n into its synchronizers); spread below the taps 0.484 ns; 0 markers, 0 antenna nets; 1 h 17 min on twelve threads (runs/release9.rst)"
+trial-weak-drivers-route,c164411,detailed route,8,,0.768,0.0,,0,0,,,"make route THREADS=12 WEAK_DRIVER_SLACK=1.3 in the same copy (1 h 19 min, beside the release run's final stages and sign-off): 0 markers, 1 antenna net; extracted as the ECO extracts, func SDC at the slow corner: worst setup +0.768 ns (SRAM read capture), channel 2 sec_chip_held +0.884 ns; hold, insertion and spread not read; no ECO (runs/setup_before_eco.rst)"
+release9,b2ed639,final,8,101777,0.592,0.0,0.041,0,0,,52.06,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (4 h 18 min 10 s): SIGNOFF PASS (29 passed), make exit 0; insertion 3.478/2.299/1.593 ns; spread 0.470/0.377/0.305 ns; setup before the ECO -0.095 ns; hold buffers 636; power 39.530/23.460 (59.3%)/3.778 (9.6%) mW"

@@ -233,15 +233,34 @@ the release run. Global route, func SDC, slow corner, in ns:
 
 The trial resized ``_0978_`` to ``sg13g2_nand2b_2``, ``_0997_`` to
 ``sg13g2_inv_4`` and ``_1658_`` to ``sg13g2_nor2_2`` in the channels
-where it was weak, the cells that the ECO resizes. It was judged at global
-route only and was not routed: a routed run takes about 1 h 20 min on
-twelve threads, which the release run held. The flow leaves
-``WEAK_DRIVER_SLACK`` unset.
+where it was weak, the cells that the ECO resizes.
+
+The trial was then routed (``make route THREADS=12 WEAK_DRIVER_SLACK=1.3``
+in the same copy, 01:40 to 02:59 UTC, beside the release run's final
+stages and sign-off): 0 markers, with 1 antenna net left for the ECO. Its
+routed database, extracted as the ECO extracts and read with the func SDC
+at the slow corner (the reading that gave the eighth run's -0.672 ns and
+-0.762 ns exactly):
+
+.. code-block:: text
+
+   worst slack max 0.768
+   tns max 0.000
+   u_core/u_code_fetch/bank[6].u_bank/read_data[25]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.074   10.306    0.768 (MET)
+   u_core/g_channel[2].u_channel/u_window/sec_chip_held$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   11.085   10.202    0.884 (MET)
+   u_core/g_channel[4].u_channel/u_window/sec_chip_held$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   11.067    9.380    1.688 (MET)
+
+Setup before the ECO was thus met at the slow corner in the trial, with
+0.768 ns to spare, where the release run missed by 0.095 ns. The trial's
+hold, insertion and spread were not read, it went through no ECO and no
+sign-off, and the flow leaves ``WEAK_DRIVER_SLACK`` unset, so that the
+layout built at HEAD stays the ninth release run's.
 
 Status
 ------
 
-Setup before the ECO is **not met**: -0.095 ns at the slow corner on one
-endpoint in the ninth release run (-0.672 ns in the eighth). The next step
-is a release run with ``WEAK_DRIVER_SLACK=1.3`` in the flow's
-configuration, after a routed trial of it.
+Setup before the ECO is **not met** by a release run: -0.095 ns at the slow
+corner on one endpoint in the ninth release run (-0.672 ns in the eighth).
+The routed trial with the tree-stage weak-driver pass met it (+0.768 ns).
+The next step is a release run with ``WEAK_DRIVER_SLACK=1.3`` in the
+flow's configuration.

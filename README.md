@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the eighth release run's placed cells by unit. The
+The picture shows the ninth release run's placed cells by unit. The
 eight channel engines have their own colours, code fetch is brown, the
 packet unit olive, and the clock tree, BIST and other shared logic grey.
 The nine SRAMs sit in the north, inside the pad ring. The supply grid and
@@ -21,42 +21,46 @@ mouths are the SRAM input trees.
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the eighth
-release run (`runs/release8.rst`). It was one `make signoff
-SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit 096b7a5 on an
-empty build folder, started at 17:39:15 UTC. Sign-off's verdict:
+figure and the run that gave it. The release figures come from the ninth
+release run (`runs/release9.rst`). It was one `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit b2ed639 on an
+empty build folder, started at 23:01:54 UTC. Sign-off's verdict:
 
     SIGNOFF PASS sundowner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-`make signoff` exited with status 0 after 4 h 4 min 11 s: sign-off passed
-and every project script passed, the clock insertion script with its
-spread included. `--record` wrote the run's figures into `runs/signoff.csv`.
+`make signoff` exited with status 0 after 4 h 18 min 10 s: sign-off passed
+and every project script passed. `--record` wrote the run's figures into
+`runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.153 ns slow, +2.597 typical, +3.100 fast; shift and capture +1.701 slow (TNS 0 everywhere); before the ECO -0.672 ns slow (channel 2 `on` to `sec_chip_held`) | eighth release, `signoff` slack and ECO report |
-| hold, every mode and corner | >= 0 | met: func +0.170 ns slow, +0.111 typical, +0.027 fast; shift and capture +0.027 fast | eighth release, `signoff` slack |
-| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | eighth release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | met: 77.5 ps, clocks 21 of 21 items | eighth release, `signoff` clocks |
-| port skew | <= 1.2 ns | met: 0.421 ns | eighth release, `signoff` clocks |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.592 ns slow, +2.554 typical, +3.074 fast; shift and capture +1.762 slow (TNS 0 everywhere); before the ECO -0.095 ns slow on one endpoint (channel 2 `on` to `sec_chip_held`) | ninth release, `signoff` slack and ECO report |
+| hold, every mode and corner | >= 0 | met: func +0.225 ns slow, +0.103 typical, +0.041 fast; shift and capture +0.041 fast | ninth release, `signoff` slack |
+| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | ninth release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: 68.5 ps, clocks 21 of 21 items | ninth release, `signoff` clocks |
+| port skew | <= 1.2 ns | met: 0.385 ns | ninth release, `signoff` clocks |
 | port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.060 ns (host transmit, fast), worst setup +2.017 ns (resets, slow) | eighth release, port slack script (`make port-slack`, run afterwards in the same clone) |
-| core clock insertion from the pad | <= 3.5 ns | 3.381 ns slow (maximum RC), 2.220 ns typical, 1.526 ns fast, extracted, every mode: met, 119 ps under | eighth release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.381 ns slow, 0.317 typical, 0.238 fast, every mode: met | eighth release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.5% (3.769 of 39.530 mW) | eighth release, power script |
-| four-channel standard-cell power | <= 60% of full load | 59.4% (23.470 of 39.530 mW) | eighth release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.19%, VSS 0.55% at the pads; `signoff` ir passes (5.16 mV, 0.48%) | eighth release, IR script and `signoff` ir |
-| flops behind clock gates | >= 95% | 97.82% | eighth release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | eighth release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | eighth release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | eighth release, power script's bench run |
-| starting core utilization | 52% | 52.06% at floorplan | eighth release, utilization script |
-| global route | no overflow | none (9.51 m of wire) | eighth release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 24 min on twelve threads) and after the ECO | eighth release, routing stage, ECO and `signoff` routing (5 of 5) |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | eighth release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | eighth release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | eighth release, `signoff` coverage |
-| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | eighth release, `signoff` goals |
+| core clock insertion from the pad | <= 3.5 ns | 3.478 ns slow (maximum RC), 2.299 ns typical, 1.593 ns fast, extracted, every mode: met, 22 ps under (3.381 ns in the eighth run) | ninth release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.470 ns slow, 0.377 typical, 0.305 fast, every mode: met (0.381 ns slow in the eighth run) | ninth release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.6% (3.778 of 39.530 mW) | ninth release, power script |
+| four-channel standard-cell power | <= 60% of full load | 59.3% (23.460 of 39.530 mW) | ninth release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.25%, VSS 0.56% at the pads; `signoff` ir passes (5.29 mV, 0.49%) | ninth release, IR script and `signoff` ir |
+| flops behind clock gates | >= 95% | 97.82% | ninth release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | ninth release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | ninth release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | ninth release, power script's bench run |
+| starting core utilization | 52% | 52.06% at floorplan | ninth release, utilization script |
+| global route | no overflow | none (9.50 m of wire) | ninth release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 17 min on twelve threads) and after the ECO | ninth release, routing stage, ECO and `signoff` routing (5 of 5) |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | ninth release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | ninth release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | ninth release, `signoff` coverage |
+| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | ninth release, `signoff` goals |
 
+The eighth release run (`runs/release8.rst`, commit 096b7a5) ended in
+`SIGNOFF PASS` with `make signoff` exiting 0 (4 h 4 min 11 s), with an
+insertion of 3.381 ns, a spread of 0.381 ns and setup before the ECO of
+-0.672 ns.
 The seventh release run (`runs/release7.rst`, commit df74eab) ended in
 `SIGNOFF PASS`, but `make signoff` exited with status 2 on the project's
 clock insertion script: the spread below the taps was 0.611 ns at the slow
@@ -129,7 +133,8 @@ Closed since the first full pass:
   trunk rule's nets afresh (the detailed router's in-place repair of them
   left 92 trunk nets open in the first release run), times at sign-off's RC
   corners (slow at 1.12 and fast at 0.88 times the nominal capacitance),
-  delays the root gates' enable flops to meet port skew, and repairs and
+  delays the root gates' enable flops to meet port skew (since the ninth
+  release run, the tree stage does this first), and repairs and
   routes in up to two rounds (`runs/eco_causes.rst`, `runs/eco_stage.rst`).
 - Setup and hold are met in every mode and at every corner at sign-off, and
   routing, DRC, LVS and parasitics pass (second and third release runs).
@@ -214,27 +219,57 @@ Closed by the eighth release run (`runs/release8.rst`, commit 096b7a5):
 - Hold buffers: 673 (290 at the tree stage, 383 in the ECO), against 739.
 - `runs/signoff.csv` holds the eighth run's figures, written by `--record`.
 
+Closed by the ninth release run (`runs/release9.rst`, commit b2ed639):
+
+- The trunk's port registers get their clock delay at the tree stage
+  (`flow/scripts/port_register_clock.tcl`), not in the ECO: the two paths
+  into them that missed on the eighth run's routed database (-0.060 and
+  -0.030 ns) passed, and the ECO's clock step found nothing to delay.
+- Hold buffers: 636 (285 at the tree stage, 351 in the ECO), against 673.
+- `runs/signoff.csv` holds the ninth run's figures, written by `--record`.
+- `make signoff` passes as a whole again from one run on a clean checkout
+  (exit status 0, 4 h 18 min 10 s), with setup +0.592 ns at the slow
+  corner after the ECO (+0.153 ns in the eighth run).
+
 Open:
 
-- Setup before the ECO: -0.672 ns at the slow corner on the routed
-  database (channel 2 `on` to its window's `sec_chip_held`, -0.034 ns in
-  the seventh run), against the aim of WNS >= 0 before the ECO. The path's
-  weak gates (`sg13g2_nand2b_1` and `sg13g2_inv_1`) drive 370 um nets that
-  the tree stage reads at 0.07 pF and routing made 0.09 to 0.14 pF; the
-  clock adds 0.06 ns. The ECO's weak-driver sizing meets it in one round
-  (+0.153 ns). A tree-stage setup margin of 0.8 ns, tried at the tree stage
-  only, resized 33 cells and gave the path +1.533 ns there; it has not been
-  routed (`runs/release8.rst`, Setup before the ECO).
-- Four-channel standard-cell power: 59.4% of full load, 0.6 points under
-  the 60% limit (58.7% in the seventh run). The balance's added clock cells
-  raised full-load power from 36.530 to 39.530 mW.
+- Setup before the ECO: -0.095 ns at the slow corner on the routed
+  database, on one endpoint, channel 2 `on` to its window's
+  `sec_chip_held` (-0.672 ns, TNS -0.762, in the eighth run), against the
+  demand of WNS >= 0 before the ECO. The tree stage's repair now runs at
+  a setup margin of 0.8 ns (`runs/setup_before_eco.rst`). The margin repair leaves the path's
+  1x gates (`sg13g2_nand2b_1`, `sg13g2_inv_1`, 370 um nets) once the path
+  clears the margin at placement parasitics (+0.875 ns). The ECO's
+  weak-driver sizing meets it in one round (+0.592 ns). A tree-stage pass
+  of the same sizing (`WEAK_DRIVER_SLACK=1.3`, left off in the flow) gave
+  every `sec_chip_held` path +1.408 ns or more at global route, against
+  +0.603 ns in the release run, and a routed trial of it read
+  +0.768 ns of worst setup before any ECO (slow, extracted); it has not
+  been through an ECO or sign-off (`runs/setup_before_eco.rst`). The next
+  release run turns it on.
+- Insertion margin: 3.478 ns at the slow corner, 22 ps under 3.5 ns
+  (3.381 ns in the eighth run, whose tree balance this run repeats). The
+  latest sinks are the packet unit's command registers, whose tap branch
+  starts with a long wire into its first delay cell
+  (`u_packet_unit/u_command/clkdelay41527`, 233 ps of slew at the typical
+  corner); that branch came out about 0.09 ns later than in the eighth
+  run, whose tree stage was the same (`runs/release9.rst`).
+- Four-channel standard-cell power: 59.3% of full load, 0.7 points under
+  the 60% limit.
 - The project's clock slew script finds no clock-path slew limit in the
-  SDC and judges nothing (NOTE lines); sign-off's clocks group judges clock
-  slew at 150 ps.
+  SDC and judges nothing; it now reports the worst clock-network pin
+  (233 ps at the typical corner, at a delay cell's input on a tap
+  branch; 337 ps at the slow corner, at the `smp_clk` pad's core-side
+  output). Sign-off's clocks group judges the register clock pins at
+  150 ps.
 - Surviving mutants, with their reasons (`signoff/pending`); control mutant
   103 is equivalent by sign-off's own proof, which needs 39 s of CPU at the
   current RTL against its limit of 25 s.
 
-Figures in this README come from the eighth release run at commit 096b7a5
-unless a row names another run. The commits after 096b7a5 change records
-and documents only, so `make` at HEAD builds the same layout.
+Figures in this README come from the ninth release run at commit b2ed639
+unless a row names another run. The commits after b2ed639 change records
+and documents, and add the tree-stage weak-driver pass, which the flow
+leaves off, with the ECO's weak-driver sizing moved into the same shared
+procedure (`flow/scripts/weak_drivers.tcl`; its lines were checked
+against the eighth run's ECO on that run's routed database). No run has
+rebuilt the layout at HEAD.
