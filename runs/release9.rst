@@ -267,7 +267,8 @@ Project scripts
    * - bad-input cases (``measure-cases``)
      - every case failed on its own planted miss
    * - port slack (``make port-slack``, run afterwards in the same clone)
-     - @@PORTSLACK@@
+     - every interface met; worst hold +0.060 ns (host transmit, fast),
+       worst setup +2.134 ns (resets, slow)
 
 The insertion grew by 97 ps over the eighth run's (3.478 against 3.381 ns),
 with the same tree balance at the tree stage. The latest sinks in both

@@ -39,7 +39,7 @@ and every project script passed. `--record` wrote the run's figures into
 | slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | ninth release, `signoff` electrical |
 | clock slew at the typical corner | <= 150 ps | met: 68.5 ps, clocks 21 of 21 items | ninth release, `signoff` clocks |
 | port skew | <= 1.2 ns | met: 0.385 ns | ninth release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.060 ns (host transmit, fast), worst setup +2.017 ns (resets, slow) | eighth release, port slack script (`make port-slack`, run afterwards in the same clone) |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.060 ns (host transmit, fast), worst setup +2.134 ns (resets, slow) | ninth release, port slack script (`make port-slack`, run afterwards in the same clone) |
 | core clock insertion from the pad | <= 3.5 ns | 3.478 ns slow (maximum RC), 2.299 ns typical, 1.593 ns fast, extracted, every mode: met, 22 ps under (3.381 ns in the eighth run) | ninth release, clock insertion script |
 | arrival spread below the taps | 0.5 ns skew budget | 0.470 ns slow, 0.377 typical, 0.305 fast, every mode: met (0.381 ns slow in the eighth run) | ninth release, clock insertion script |
 | idle standard-cell power | <= 15% of full load | 9.6% (3.778 of 39.530 mW) | ninth release, power script |
