@@ -144,8 +144,8 @@ Closed since the first full pass:
 - `make signoff` runs from a clean checkout, with the hand-off views, their
   manifest, the three-load power and IR script and the integration datasheet
   (doc/integration.rst).
-- CI (`bash .ci/run`) passed in 14 min 41 s in a fresh clone with an empty
-  HOME at commit b18d539.
+- CI (`bash .ci/run`) passed in 11 min 30 s in a fresh clone with an empty
+  HOME at commit ec10c8f.
 
 Closed by the third release run:
 
