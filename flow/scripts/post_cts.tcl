@@ -139,15 +139,16 @@ foreach port [get_ports {smp_i[*] smp_q[*] host_rx_valid host_rx_data[*] scan_in
 }
 utl::info FLW 937 "Inserted $delay_count port input delay cells"
 
-# Weak drivers on near-critical paths (only with WEAK_DRIVER_SLACK set)
+# Weak drivers on near-critical paths (with WEAK_DRIVER_SLACK set)
 # The eighth release run's channel 2 path lost 1.23 ns from the tree
 # stage to the routed extraction, most of it in 1x gates that drive
 # 370 um nets, which a margin repair leaves once their path clears the
 # margin at placement parasitics. With WEAK_DRIVER_SLACK (ns) set, each
 # endpoint's five worst paths under that slack are read twice, and a
 # drive 1 or 2 cell with a stage of 0.35 ns or more takes the next larger
-# cell of its footprint, before the margin repair. The flow leaves it
-# unset: it was judged at global route only (runs/setup_before_eco.rst).
+# cell of its footprint, before the margin repair. config.mk sets it to
+# 1.3 ns, judged at global route and on a routed trial
+# (runs/setup_before_eco.rst).
 if {[info exists ::env(WEAK_DRIVER_SLACK)] && $::env(WEAK_DRIVER_SLACK) ne ""} {
   source [file join [file dirname [info script]] weak_drivers.tcl]
   set weak_count 0
