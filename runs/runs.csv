@@ -63,3 +63,7 @@ trial-weak-drivers,c164411,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=
 release9-route,b2ed639,detailed route,8,,-0.095,-0.095,-0.172,0,0,,,"ECO's before figures at sign-off's RC corners: slow setup -0.095 ns on one endpoint (channel 2 on to sec_chip_held, weak nand2b_1 and inv_1), slow hold -0.005 ns, fast hold -0.172 ns (TNS -1.274, smp_rst_n into its synchronizers); spread below the taps 0.484 ns; 0 markers, 0 antenna nets; 1 h 17 min on twelve threads (runs/release9.rst)"
 trial-weak-drivers-route,c164411,detailed route,8,,0.768,0.0,,0,0,,,"make route THREADS=12 WEAK_DRIVER_SLACK=1.3 in the same copy (1 h 19 min, beside the release run's final stages and sign-off): 0 markers, 1 antenna net; extracted as the ECO extracts, func SDC at the slow corner: worst setup +0.768 ns (SRAM read capture), channel 2 sec_chip_held +0.884 ns; hold, insertion and spread not read; no ECO (runs/setup_before_eco.rst)"
 release9,b2ed639,final,8,101777,0.592,0.0,0.041,0,0,,52.06,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (4 h 18 min 10 s): SIGNOFF PASS (29 passed), make exit 0; insertion 3.478/2.299/1.593 ns; spread 0.470/0.377/0.305 ns; setup before the ECO -0.095 ns; hold buffers 636; power 39.530/23.460 (59.3%)/3.778 (9.6%) mW"
+release10-route,23521ad,detailed route,8,,-0.068,-0.068,-0.086,0,0,,,"ECO's before figures at sign-off's RC corners: slow setup -0.068 ns on one endpoint (channel 2 sec_index to sec_chip_held through a 1x nor3 driving 683 um of wire), fast hold -0.086 ns (TNS -4.917); spread below the taps 0.448 ns; 0 markers, 0 antenna nets; 1 h 14 min on twelve threads; tree stage 60 weak drivers resized, 285 hold buffers; global route +0.734 ns worst (runs/release10.rst, runs/setup_before_eco.rst)"
+trial-weak-paths-2p0,23521ad,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=12 with WEAK_DRIVER_SLACK 2.0 and register outputs read, on a copy of the tenth release run's build up to placement: 187 weak drivers resized (30 registers), 285 hold buffers; _1539_ left 1x; worst into sec_chip_held +1.323 ns (channel 7), channel 2 +1.396 ns; detailed route stopped at 38 min, superseded by the pin trial (runs/setup_before_eco.rst)"
+trial-weak-pins,23521ad,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=12 with size_weak_driver_pins at 2.0 ns (every drive 1 or 2 output pin under that slack with a stage of 0.35 ns or more, registers included), on a copy of the tenth release run's build up to placement: 124 resized (43 registers), 286 hold buffers; worst into sec_chip_held +1.440 ns (channel 2); worst setup +0.765 ns, SRAM read capture (runs/setup_before_eco.rst)"
+release10,23521ad,final,8,101868,0.125,0.0,0.033,0,0,,52.06,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (4 h 22 min 52 s): SIGNOFF PASS (29 passed), make exit 0; insertion 3.442/2.259/1.559 ns; spread 0.423/0.328/0.265 ns; setup before the ECO -0.068 ns; hold buffers 698; power 39.530/23.460 (59.3%)/3.779 (9.6%) mW"

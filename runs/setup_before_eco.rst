@@ -256,6 +256,126 @@ hold, insertion and spread were not read, it went through no ECO and no
 sign-off, and the flow leaves ``WEAK_DRIVER_SLACK`` unset, so that the
 layout built at HEAD stays the ninth release run's.
 
+The tenth release run's routed database
+---------------------------------------
+
+The tenth release run (runs/release10.rst, commit 23521ad) ran the
+tree-stage weak-driver pass with a slack of 1.3 ns in the flow. Its tree
+stage resized 60 weak drivers, as the trial did, and the margin repair
+then found 2 endpoints under its margin and resized 4 cells. The ECO's
+first lines:
+
+.. code-block:: text
+
+   before  slow  setup wns  -0.068 tns   -0.068  hold wns   0.093 tns    0.000
+   before  fast  setup wns   3.056 tns    0.000  hold wns  -0.086 tns   -4.917
+
+One endpoint missed, again channel 2's ``sec_chip_held``, now from the
+code NCO's ``sec_index`` through ``sec_index_following[2]``. The routed
+database, extracted as the ECO extracts and read with the func SDC at the
+slow corner, gave the same -0.068 ns and TNS. Its stages there, with the
+same path read on the tree-stage database (placement parasitics) and at
+global route (in ns, load in pF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - tree stage
+     - global route
+     - routed
+   * - start register ``u_code/sec_index`` Q (``sdfrbpq_1``), delay (load)
+     - bit 5: 0.909 (0.133)
+     - not read
+     - bit 2: 1.242 (0.211)
+   * - ``u_code/_1539_`` (``nor3_1``), delay (load)
+     - 1.377 (0.088)
+     - 1.749 (0.113)
+     - 2.175 (0.144)
+   * - ``u_window/_0963_`` (``inv_1``), delay (load)
+     - 0.487 (0.088)
+     - not read
+     - 0.666 (0.123)
+   * - path slack
+     - +1.677
+     - +0.734 (the run's worst)
+     - -0.068
+
+``_1539_`` sits in channel 2's code NCO at (1233, 1208) um and drives a
+multiplexer beside it and the window's ``_0960_`` at (1234, 1672) um, 464
+um away. The router laid 683 um of wire for it (470 um on Metal4, 111 on
+Metal3, 95 on Metal5 and 7 on Metal2), a detour of 1.4 times the pins'
+distance, and the register ``sec_index[2]`` drives 936 um. The path lost
+1.745 ns from the tree stage to the routed extraction, against the 1.23
+ns of the eighth run's path, on which the slack of 1.3 ns was set.
+
+The pass did not see ``_1539_`` for two reasons. Its path stood at
++1.677 ns, over the 1.3 ns slack; and the pass reads the five worst paths
+of each endpoint, and the five worst into channel 2's ``sec_chip_held``
+(+1.457 to +1.635 ns) do not pass through it. Register outputs were not
+read at all. The 1.3 ns trial's tree-stage database gives the path the
+same +1.677 ns; its routes gave channel 2 +1.408 ns at global route and
++0.884 ns routed, this run's +0.734 and -0.068 ns. Why the two global
+routes differ was not found: both tree stages ran on four threads and
+global route on twelve, and the hold buffers at the tree stage were 284
+against 285. The trial was thus not a measure of the margin that the
+pass leaves: one route met the path and the next did not.
+
+Trials: every weak pin under 2.0 ns
+-----------------------------------
+
+Two trials ran on copies of the tenth run's build up to placement, with
+``WEAK_DRIVER_SLACK`` at 2.0 ns, which covers the 1.745 ns that this path
+lost:
+
+- Path trial (``make groute THREADS=12``): the same pass, with register
+  outputs (``Q``) read too. It resized 187 cells (30 registers), but not
+  ``_1539_``, whose path is still not among the endpoint's five worst.
+  Its detailed route was stopped 38 minutes in, once the pin trial's
+  global route was read.
+- Pin trial: ``size_weak_driver_pins`` reads every output pin of a drive
+  1 or 2 cell, registers included, whose slack is under 2.0 ns, and
+  resizes it where its stage (its latest arrival less the latest arrival
+  at the cell's inputs, or at its clock pin for a register) is 0.35 ns or
+  more. Two passes resized 124 cells (43 registers, 16 ``nand2_1``, 14
+  ``buf_1``, 12 ``nor3_1``, 12 ``nor2_1``, 11 ``inv_1`` and 16 others),
+  ``_1539_`` among them. One pass took 29 s on the tenth run's tree-stage
+  database.
+
+Global route, func SDC, slow corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tenth release run (1.3 ns, paths)
+     - path trial (2.0 ns)
+     - pin trial (2.0 ns)
+   * - weak drivers resized at the tree stage
+     - 60
+     - 187
+     - 124
+   * - hold buffers at the tree stage
+     - 285
+     - 285
+     - 286
+   * - ``_1539_`` at global route
+     - ``nor3_1``, 1.749 (0.113 pF)
+     - ``nor3_1``, 1.460 (0.093 pF)
+     - ``nor3_2``, 0.753 (0.091 pF)
+   * - worst into ``sec_chip_held``, channels 0 to 7
+     - +1.154, +1.616, **+0.734**, +1.809, +1.568, +1.569, +1.553, +1.670
+     - +1.780, +2.730, +1.396, +2.053, +1.752, +1.815, +1.745, **+1.323**
+     - +1.462, +1.989, **+1.440**, +1.903, +1.596, +1.514, +1.508, +1.668
+   * - worst setup (TNS)
+     - +0.734 (0)
+     - +0.765 (0), SRAM read capture in bank 6
+     - +0.765 (0), SRAM read capture in bank 6
+   * - global route overflow
+     - none
+     - none
+     - none
+
 Status
 ------
 

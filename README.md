@@ -11,7 +11,7 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the ninth release run's placed cells by unit. The
+The picture shows the tenth release run's placed cells by unit. The
 eight channel engines have their own colours, code fetch is brown, the
 packet unit olive, and the clock tree, BIST and other shared logic grey.
 The nine SRAMs sit in the north, inside the pad ring. The supply grid and
@@ -21,42 +21,46 @@ mouths are the SRAM input trees.
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the ninth
-release run (`runs/release9.rst`). It was one `make signoff
-SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit b2ed639 on an
-empty build folder, started at 23:01:54 UTC. Sign-off's verdict:
+figure and the run that gave it. The release figures come from the tenth
+release run (`runs/release10.rst`). It was one `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit 23521ad on an
+empty build folder, started at 03:50:25 UTC. Sign-off's verdict:
 
     SIGNOFF PASS sundowner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-`make signoff` exited with status 0 after 4 h 18 min 10 s: sign-off passed
+`make signoff` exited with status 0 after 4 h 22 min 52 s: sign-off passed
 and every project script passed. `--record` wrote the run's figures into
 `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.592 ns slow, +2.554 typical, +3.074 fast; shift and capture +1.762 slow (TNS 0 everywhere); before the ECO -0.095 ns slow on one endpoint (channel 2 `on` to `sec_chip_held`) | ninth release, `signoff` slack and ECO report |
-| hold, every mode and corner | >= 0 | met: func +0.225 ns slow, +0.103 typical, +0.041 fast; shift and capture +0.041 fast | ninth release, `signoff` slack |
-| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | ninth release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | met: 68.5 ps, clocks 21 of 21 items | ninth release, `signoff` clocks |
-| port skew | <= 1.2 ns | met: 0.385 ns | ninth release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.060 ns (host transmit, fast), worst setup +2.134 ns (resets, slow) | ninth release, port slack script (`make port-slack`, run afterwards in the same clone) |
-| core clock insertion from the pad | <= 3.5 ns | 3.478 ns slow (maximum RC), 2.299 ns typical, 1.593 ns fast, extracted, every mode: met, 22 ps under (3.381 ns in the eighth run) | ninth release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.470 ns slow, 0.377 typical, 0.305 fast, every mode: met (0.381 ns slow in the eighth run) | ninth release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.6% (3.778 of 39.530 mW) | ninth release, power script |
-| four-channel standard-cell power | <= 60% of full load | 59.3% (23.460 of 39.530 mW) | ninth release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.25%, VSS 0.56% at the pads; `signoff` ir passes (5.29 mV, 0.49%) | ninth release, IR script and `signoff` ir |
-| flops behind clock gates | >= 95% | 97.82% | ninth release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | ninth release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | ninth release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | ninth release, power script's bench run |
-| starting core utilization | 52% | 52.06% at floorplan | ninth release, utilization script |
-| global route | no overflow | none (9.50 m of wire) | ninth release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 17 min on twelve threads) and after the ECO | ninth release, routing stage, ECO and `signoff` routing (5 of 5) |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | ninth release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | ninth release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | ninth release, `signoff` coverage |
-| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | ninth release, `signoff` goals |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.125 ns slow, +2.513 typical, +3.046 fast; shift and capture +1.716 slow (TNS 0 everywhere); before the ECO -0.068 ns slow on one endpoint (channel 2 `sec_index` to `sec_chip_held`) | tenth release, `signoff` slack and ECO report |
+| hold, every mode and corner | >= 0 | met: func +0.238 ns slow, +0.134 typical, +0.033 fast; shift +0.053 and capture +0.052 fast | tenth release, `signoff` slack |
+| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | tenth release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: 77.3 ps, clocks 21 of 21 items | tenth release, `signoff` clocks |
+| port skew | <= 1.2 ns | met: 0.399 ns | tenth release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.057 ns (host transmit, fast), worst setup +1.896 ns (resets, slow) | tenth release, port slack script (`make port-slack`, run afterwards in the same clone) |
+| core clock insertion from the pad | <= 3.5 ns | 3.442 ns slow (maximum RC), 2.259 ns typical, 1.559 ns fast, extracted, every mode: met, 58 ps under (3.478 ns in the ninth run) | tenth release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.423 ns slow, 0.328 typical, 0.265 fast, every mode: met (0.470 ns slow in the ninth run) | tenth release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.6% (3.779 of 39.530 mW) | tenth release, power script |
+| four-channel standard-cell power | <= 60% of full load | 59.3% (23.460 of 39.530 mW) | tenth release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.25%, VSS 0.55% at the pads; `signoff` ir passes (5.29 mV, 0.49%) | tenth release, IR script and `signoff` ir |
+| flops behind clock gates | >= 95% | 97.82% | tenth release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | tenth release, own scripts |
+| TopMetal2 spacing (TM2.bR) | none | 0 | tenth release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | tenth release, power script's bench run |
+| starting core utilization | 52% | 52.06% at floorplan | tenth release, utilization script |
+| global route | no overflow | none (9.52 m of wire) | tenth release, global route |
+| detailed route | no marker | 0 at the routing stage (1 h 14 min on twelve threads) and after the ECO | tenth release, routing stage, ECO and `signoff` routing (5 of 5) |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | tenth release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | tenth release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | tenth release, `signoff` coverage |
+| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | tenth release, `signoff` goals |
 
+The ninth release run (`runs/release9.rst`, commit b2ed639) ended in
+`SIGNOFF PASS` with `make signoff` exiting 0 (4 h 18 min 10 s), with an
+insertion of 3.478 ns, a spread of 0.470 ns and setup before the ECO of
+-0.095 ns.
 The eighth release run (`runs/release8.rst`, commit 096b7a5) ended in
 `SIGNOFF PASS` with `make signoff` exiting 0 (4 h 4 min 11 s), with an
 insertion of 3.381 ns, a spread of 0.381 ns and setup before the ECO of
@@ -231,45 +235,51 @@ Closed by the ninth release run (`runs/release9.rst`, commit b2ed639):
   (exit status 0, 4 h 18 min 10 s), with setup +0.592 ns at the slow
   corner after the ECO (+0.153 ns in the eighth run).
 
+Closed by the tenth release run (`runs/release10.rst`, commit 23521ad):
+
+- The tree stage sizes weak drivers on near-critical paths before its
+  margin repair (`WEAK_DRIVER_SLACK = 1.3` in `flow/config.mk`); it
+  resized 60 cells, among them the ninth run's missing path's gates.
+- `make signoff` passes as a whole from one run on a clean checkout
+  (exit status 0, 4 h 22 min 52 s), with setup +0.125 ns at the slow
+  corner after the ECO.
+- Insertion 3.442 ns at the slow corner, 58 ps under 3.5 ns (22 ps in the
+  ninth run); spread 0.423 ns.
+- `runs/signoff.csv` holds the tenth run's figures, written by `--record`.
+
 Open:
 
-- Setup before the ECO: -0.095 ns at the slow corner on the routed
-  database, on one endpoint, channel 2 `on` to its window's
-  `sec_chip_held` (-0.672 ns, TNS -0.762, in the eighth run), against the
-  demand of WNS >= 0 before the ECO. The tree stage's repair now runs at
-  a setup margin of 0.8 ns (`runs/setup_before_eco.rst`). The margin repair leaves the path's
-  1x gates (`sg13g2_nand2b_1`, `sg13g2_inv_1`, 370 um nets) once the path
-  clears the margin at placement parasitics (+0.875 ns). The ECO's
-  weak-driver sizing meets it in one round (+0.592 ns). A tree-stage pass
-  of the same sizing (`WEAK_DRIVER_SLACK=1.3`, left off in the flow) gave
-  every `sec_chip_held` path +1.408 ns or more at global route, against
-  +0.603 ns in the release run, and a routed trial of it read
-  +0.768 ns of worst setup before any ECO (slow, extracted); it has not
-  been through an ECO or sign-off (`runs/setup_before_eco.rst`). The next
-  release run turns it on.
-- Insertion margin: 3.478 ns at the slow corner, 22 ps under 3.5 ns
-  (3.381 ns in the eighth run, whose tree balance this run repeats). The
-  latest sinks are the packet unit's command registers, whose tap branch
-  starts with a long wire into its first delay cell
-  (`u_packet_unit/u_command/clkdelay41527`, 233 ps of slew at the typical
-  corner); that branch came out about 0.09 ns later than in the eighth
-  run, whose tree stage was the same (`runs/release9.rst`).
+- Setup before the ECO: -0.068 ns at the slow corner on the routed
+  database, on one endpoint, channel 2's `sec_chip_held` (-0.095 ns in the
+  ninth run, -0.672 ns in the eighth), against the demand of WNS >= 0
+  before the ECO. The path runs from the code NCO's `sec_index` through
+  `u_code/_1539_`, a 1x `nor3` 464 um from its far load, which the router
+  laid as 683 um of wire; it stood at +1.677 ns at the tree stage and
+  +0.734 ns at global route. The tree-stage pass did not reach it: its
+  path was over the 1.3 ns slack and not among the endpoint's five worst
+  paths, and register outputs were not read. The ECO met it in one round
+  (`runs/setup_before_eco.rst`). A pass that reads every weak output pin
+  under 2.0 ns, registers included (`size_weak_driver_pins`), resized
+  124 cells and gave every `sec_chip_held` path +1.440 ns or more at
+  global route in a trial.
+  The flow at commit 23521ad does not have it.
+- Hold before the ECO: -0.086 ns at the fast corner with TNS -4.917 ns
+  (the ninth run: -0.172 ns, TNS -1.274 ns); the ECO meets it with 413
+  hold buffers, 698 in all (636 in the ninth run).
+- Insertion margin: 3.442 ns at the slow corner is 58 ps under 3.5 ns, not
+  the 0.2 ns aimed at; the latest sinks are the packet unit's command
+  registers, as in the eighth and ninth runs.
 - Four-channel standard-cell power: 59.3% of full load, 0.7 points under
   the 60% limit.
 - The project's clock slew script finds no clock-path slew limit in the
-  SDC and judges nothing; it now reports the worst clock-network pin
-  (233 ps at the typical corner, at a delay cell's input on a tap
-  branch; 337 ps at the slow corner, at the `smp_clk` pad's core-side
-  output). Sign-off's clocks group judges the register clock pins at
+  SDC and judges nothing; it reports the worst clock-network pin (266 ps
+  at the typical corner, at a trunk buffer's input, `clktrunk40754/A`;
+  339 ps at the slow corner, at the `smp_clk` pad's core-side output). Sign-off's clocks group judges the register clock pins at
   150 ps.
 - Surviving mutants, with their reasons (`signoff/pending`); control mutant
   103 is equivalent by sign-off's own proof, which needs 39 s of CPU at the
   current RTL against its limit of 25 s.
 
-Figures in this README come from the ninth release run at commit b2ed639
-unless a row names another run. The commits after b2ed639 change records
-and documents, and add the tree-stage weak-driver pass, which the flow
-leaves off, with the ECO's weak-driver sizing moved into the same shared
-procedure (`flow/scripts/weak_drivers.tcl`; its lines were checked
-against the eighth run's ECO on that run's routed database). No run has
-rebuilt the layout at HEAD.
+Figures in this README come from the tenth release run at commit 23521ad
+unless a row names another run. The commits after 23521ad change records
+and documents. No run has rebuilt the layout at HEAD.
