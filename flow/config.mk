@@ -140,14 +140,13 @@ export HOLD_SLACK_MARGIN      = 0.08
 # covers that and leaves 0.16 ns; at the tree stage it resized 33 cells
 # and inserted 3 buffers (runs/release8.rst, Setup before the ECO).
 export SETUP_SLACK_MARGIN     = 0.8
-# WEAK_DRIVER_SLACK sizes up weak drivers (1x gates whose net is long
-# for their strength) on the tree stage's paths with less than this
-# slack at placement parasitics, before the margin repair (post_cts.tcl).
-# The ninth release run, without it, missed setup by -0.095 ns before
-# the ECO on such a gate chain (channel 2 `on` to `sec_chip_held`); a
-# routed trial with 1.3 ns read +0.768 ns worst and +0.884 ns on that
-# path before any ECO (runs/setup_before_eco.rst, Trial).
-export WEAK_DRIVER_SLACK      = 1.3
+# WEAK_DRIVER_SLACK sizes up weak drivers (drive 1 or 2 cells and
+# registers with a stage of 0.35 ns or more) on every output pin with
+# less than this slack at placement parasitics, before the margin repair
+# (post_cts.tcl). The tenth release run's miss before the ECO lost
+# 1.745 ns from the tree stage to the routed extraction, on a path at
+# +1.677 ns there; 2.0 ns covers it (runs/setup_before_eco.rst, Trials).
+export WEAK_DRIVER_SLACK      = 2.0
 
 # ------------------------------------------------------------------
 # Routing

@@ -379,8 +379,12 @@ Global route, func SDC, slow corner, in ns:
 Status
 ------
 
-Setup before the ECO is **not met** by a release run: -0.095 ns at the slow
-corner on one endpoint in the ninth release run (-0.672 ns in the eighth).
-The routed trial with the tree-stage weak-driver pass met it (+0.768 ns).
-The next step is a release run with ``WEAK_DRIVER_SLACK=1.3`` in the
-flow's configuration.
+Setup before the ECO is **not met** by a release run: -0.068 ns at the slow
+corner on one endpoint in the tenth release run (-0.095 ns in the ninth,
+-0.672 ns in the eighth). Each run's miss was a different 1x gate on a
+long wire on channel 2's way into ``sec_chip_held``, and each time the
+tree-stage pass or repair left it at placement parasitics. The pin trial
+reaches such gates wherever their path stands under 2.0 ns.
+The flow after commit 23521ad runs the pin pass at 2.0 ns
+(``flow/config.mk``, ``flow/scripts/post_cts.tcl``); no release run has
+used it yet. The path procedure that the ECO uses is unchanged.

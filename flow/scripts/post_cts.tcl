@@ -141,21 +141,21 @@ utl::info FLW 937 "Inserted $delay_count port input delay cells"
 
 # Weak drivers on near-critical paths (with WEAK_DRIVER_SLACK set)
 # The eighth release run's channel 2 path lost 1.23 ns from the tree
-# stage to the routed extraction, most of it in 1x gates that drive
-# 370 um nets, which a margin repair leaves once their path clears the
-# margin at placement parasitics. With WEAK_DRIVER_SLACK (ns) set, each
-# endpoint's five worst paths under that slack are read twice, and a
-# drive 1 or 2 cell with a stage of 0.35 ns or more takes the next larger
-# cell of its footprint, before the margin repair. config.mk sets it to
-# 1.3 ns, judged at global route and on a routed trial
-# (runs/setup_before_eco.rst).
+# stage to the routed extraction, and the tenth run's 1.745 ns, most of
+# it in 1x gates and registers that drive 400 to 900 um of routed wire,
+# which a margin repair leaves once their path clears the margin at
+# placement parasitics. With WEAK_DRIVER_SLACK (ns) set, every output pin
+# of a drive 1 or 2 cell under that slack with a stage of 0.35 ns or
+# more takes the next larger cell of its footprint, twice, before the
+# margin repair. Reading paths instead (five an endpoint, at 1.3 ns) left
+# the tenth run's gate, whose path was not among its endpoint's five
+# worst (runs/setup_before_eco.rst).
 if {[info exists ::env(WEAK_DRIVER_SLACK)] && $::env(WEAK_DRIVER_SLACK) ne ""} {
   source [file join [file dirname [info script]] weak_drivers.tcl]
   set weak_count 0
   foreach pass {1 2} {
     estimate_parasitics -placement
-    set weak_resized [size_weak_drivers_on $::env(WEAK_DRIVER_SLACK) 0.35 \
-      {-group_path_count 1000 -endpoint_path_count 5 -unique_paths_to_endpoint}]
+    set weak_resized [size_weak_driver_pins $::env(WEAK_DRIVER_SLACK) 0.35]
     dict for {inst change} $weak_resized {
       puts "Weak driver, pass $pass: $inst [join $change { }]"
     }

@@ -261,8 +261,8 @@ Open:
   (`runs/setup_before_eco.rst`). A pass that reads every weak output pin
   under 2.0 ns, registers included (`size_weak_driver_pins`), resized
   124 cells and gave every `sec_chip_held` path +1.440 ns or more at
-  global route in a trial.
-  The flow at commit 23521ad does not have it.
+  global route in a trial. The flow after commit 23521ad runs it at
+  2.0 ns in place of the path pass; no release run has used it yet.
 - Hold before the ECO: -0.086 ns at the fast corner with TNS -4.917 ns
   (the ninth run: -0.172 ns, TNS -1.274 ns); the ECO meets it with 413
   hold buffers, 698 in all (636 in the ninth run).
@@ -282,4 +282,7 @@ Open:
 
 Figures in this README come from the tenth release run at commit 23521ad
 unless a row names another run. The commits after 23521ad change records
-and documents. No run has rebuilt the layout at HEAD.
+and documents, and replace the tree stage's path pass by the pin pass at
+2.0 ns (`flow/scripts/weak_drivers.tcl`, `size_weak_driver_pins`), judged
+on a trial (`runs/setup_before_eco.rst`). No run has rebuilt the layout
+at HEAD.
