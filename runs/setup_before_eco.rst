@@ -376,6 +376,11 @@ Global route, func SDC, slow corner, in ns:
      - none
      - none
 
+The pin trial's detailed route (``make route THREADS=12`` in its copy)
+started at 07:43 UTC; at 09:30 it was in its third antenna round and had
+not ended, so its routed slack was not read. The trial went through no
+ECO and no sign-off.
+
 Status
 ------
 
