@@ -151,10 +151,15 @@ def macros(text):
 # Tools
 # ------------------------------------------------------------------
 
-def run(command, log, cwd=None):
+def run(command, log, cwd=None, timeout=None):
     with open(log, "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd)
-    return result.returncode, pathlib.Path(log).read_text(errors="replace")
+        try:
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            out.write(f"\nFAIL time-out after {timeout} s\n")
+            code = -1
+    return code, pathlib.Path(log).read_text(errors="replace")
 
 
 def yosys(script, log):

@@ -63,10 +63,17 @@
     // Clocks and samples
     // ------------------------------------------------------------------
 
+    // Time of the latest rising core clock edge, set before the edge
+    real core_rise_ns;
+
     initial begin
-        core_clk = 1'b0;
+        core_clk     = 1'b0;
+        core_rise_ns = -1.0;
         #0.37;
         forever begin
+            if (!core_clk) begin
+                core_rise_ns = $realtime;
+            end
             core_clk = ~core_clk;
             #(CORE_PERIOD / 2.0);
         end
