@@ -121,13 +121,17 @@ picture:
 SIM_NETLIST ?= flow
 SCAN_REPORT ?= $(FLOW_BUILD)/place/scan_chains.txt
 
-.PHONY: simulate reset-sim chip-select bist-sim scan-shift sim-selftest
+.PHONY: simulate reset-sim reset-domain chip-select bist-sim scan-shift sim-selftest
 
-simulate: reset-sim chip-select bist-sim scan-shift
+simulate: reset-sim reset-domain chip-select bist-sim scan-shift
 
 reset-sim:
 	python3 scripts/reset_sim.py
 	python3 scripts/reset_sim.py --netlist $(SIM_NETLIST)
+
+# RTL only, since it watches nets by their RTL names
+reset-domain:
+	python3 scripts/reset_domain_sim.py
 
 chip-select:
 	python3 scripts/chip_select.py
@@ -141,6 +145,7 @@ scan-shift:
 
 sim-selftest:
 	python3 scripts/reset_sim.py --selftest
+	python3 scripts/reset_domain_sim.py --selftest
 	python3 scripts/chip_select.py --selftest
 	python3 scripts/chip_select.py --selftest --netlist $(SIM_NETLIST)
 	python3 scripts/bist_sim.py --selftest --netlist $(SIM_NETLIST)
