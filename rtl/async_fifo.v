@@ -9,12 +9,14 @@ module async_fifo #(
 ) (
     input  wire                   write_clk,
     input  wire                   write_rst_n,
+    input  wire                   write_clear,
     input  wire                   write_en,
     input  wire [WIDTH-1:0]       write_data,
     output wire                   write_room,
 
     input  wire                   read_clk,
     input  wire                   read_rst_n,
+    input  wire                   read_clear,
     input  wire                   read_en,
     output wire [WIDTH-1:0]       read_data,
     output wire                   read_empty
@@ -97,6 +99,9 @@ module async_fifo #(
         if (!write_rst_n) begin
             write_binary <= {(ADDR_WIDTH + 1){1'b0}};
             write_gray   <= {(ADDR_WIDTH + 1){1'b0}};
+        end else if (write_clear) begin
+            write_binary <= {(ADDR_WIDTH + 1){1'b0}};
+            write_gray   <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
             write_binary <= write_binary_next;
             write_gray   <= write_binary_next ^ (write_binary_next >> 1);
@@ -135,6 +140,9 @@ module async_fifo #(
 
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
+            read_binary <= {(ADDR_WIDTH + 1){1'b0}};
+            read_gray   <= {(ADDR_WIDTH + 1){1'b0}};
+        end else if (read_clear) begin
             read_binary <= {(ADDR_WIDTH + 1){1'b0}};
             read_gray   <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin

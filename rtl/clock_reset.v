@@ -26,8 +26,8 @@ module clock_reset #(
     output wire                clk_bank,
     output wire                clk_pkt,
     output wire                rst_core_n,
-    output wire                rst_core_smp_n,
-    output wire                rst_core_host_n,
+    output wire                smp_open,
+    output wire                link_open,
     output wire                rst_smp_n,
     output wire                rst_host_n,
     output reg                 bank_reset_hold
@@ -68,25 +68,36 @@ module clock_reset #(
         .rst_out_n (rst_core_n)
     );
 
-    reset_sync u_core_smp_reset (
-        .clk       (clk_core),
-        .rst_in_n  (smp_link_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_core_smp_n)
+    // The core takes the sample and link resets on its own clock edge, on
+    // assertion as well as release, and clears their registers
+    // synchronously. Registers that only the core reset clears read those
+    // registers, and an asynchronous clear would reach them in mid-cycle.
+    wire smp_open_sync;
+    wire link_open_sync;
+
+    sync_ff u_smp_open_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (smp_rst_n),
+        .q     (smp_open_sync)
     );
+
+    sync_ff u_link_open_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (host_rst_n),
+        .q     (link_open_sync)
+    );
+
+    // pins drive the flags in test mode
+    assign smp_open  = test_mode ? smp_link_rst_n : smp_open_sync;
+    assign link_open = test_mode ? host_link_rst_n : link_open_sync;
 
     reset_sync u_smp_reset (
         .clk       (clk_smp),
         .rst_in_n  (smp_link_rst_n),
         .test_mode (test_mode),
         .rst_out_n (rst_smp_n)
-    );
-
-    reset_sync u_core_host_reset (
-        .clk       (clk_core),
-        .rst_in_n  (host_link_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_core_host_n)
     );
 
     reset_sync u_host_reset (

@@ -10,6 +10,7 @@ module host_port (
 
     input  wire       clk_core,
     input  wire       rst_core_n,
+    input  wire       link_open,
     input  wire       rx_pop,
     input  wire       tx_push,
     input  wire [7:0] tx_byte,
@@ -59,7 +60,7 @@ module host_port (
         if (!rst_core_n) begin
             core_ready <= 1'b0;
         end else begin
-            core_ready <= 1'b1;
+            core_ready <= link_open;
         end
     end
 
@@ -98,11 +99,13 @@ module host_port (
     ) u_rx_fifo (
         .write_clk   (clk_host),
         .write_rst_n (rst_host_n),
+        .write_clear (1'b0),
         .write_en    (rx_in_valid & core_ready_sync),
         .write_data  (rx_in_symbol),
         .write_room  (rx_room),
         .read_clk    (clk_core),
         .read_rst_n  (rst_core_n),
+        .read_clear  (~link_open),
         .read_en     (rx_pop),
         .read_data   (rx_symbol),
         .read_empty  (rx_empty)
@@ -116,13 +119,15 @@ module host_port (
         end
     end
 
-    assign rx_valid = ~rx_empty;
+    // While the link reset is being taken, the write side may already be
+    // clear and the pointer seen here may mix old and new bits.
+    assign rx_valid = ~rx_empty & link_open;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             rx_nonempty <= 1'b0;
         end else begin
-            rx_nonempty <= ~rx_empty;
+            rx_nonempty <= rx_valid;
         end
     end
 
@@ -130,7 +135,7 @@ module host_port (
     // Transmit
     // ------------------------------------------------------------------
 
-    assign tx_ready = tx_room & host_ready_sync;
+    assign tx_ready = tx_room & host_ready_sync & link_open;
 
     async_fifo #(
         .WIDTH (8),
@@ -138,11 +143,13 @@ module host_port (
     ) u_tx_fifo (
         .write_clk   (clk_core),
         .write_rst_n (rst_core_n),
+        .write_clear (~link_open),
         .write_en    (tx_push & tx_ready),
         .write_data  (tx_byte),
         .write_room  (tx_room),
         .read_clk    (clk_host),
         .read_rst_n  (rst_host_n),
+        .read_clear  (1'b0),
         .read_en     (tx_low_next),
         .read_data   (tx_head),
         .read_empty  (tx_empty)

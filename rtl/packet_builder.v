@@ -6,7 +6,8 @@ module packet_builder #(
     parameter CHANNELS = 8
 ) (
     input  wire                    clk,
-    input  wire                    link_rst_n,
+    input  wire                    rst_n,
+    input  wire                    link_open,
     input  wire                    clock_on,
 
     input  wire                    tx_ready,
@@ -104,8 +105,10 @@ module packet_builder #(
     // lines need no decoder.
     reg [42:0] dump_select;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dump_select <= 43'd0;
+        else if (!link_open)
             dump_select <= 43'd0;
         else if (start)
             dump_select <= 43'd0;
@@ -132,8 +135,10 @@ module packet_builder #(
                         selected = selected | (dump_data[c * 344 + 343 - 8 * k -: 8] & {8{dump_select[k]}});
                 end
 
-                always @(posedge clk or negedge link_rst_n) begin
-                    if (!link_rst_n)
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        dump_byte <= 8'h00;
+                    else if (!link_open)
                         dump_byte <= 8'h00;
                     else if (tx_push)
                         dump_byte <= selected;
@@ -189,8 +194,10 @@ module packet_builder #(
     assign tx_push = (state == SEND) & tx_ready;
     assign tx_byte = crc_high ? crc[15:8] : (crc_low ? crc[7:0] : payload);
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            state <= IDLE;
+        else if (!link_open)
             state <= IDLE;
         else if (start)
             state <= LOAD;
@@ -202,8 +209,12 @@ module packet_builder #(
             state <= IDLE;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_kind  <= 1'b0;
+            channel      <= {CW{1'b0}};
+            sent_reasons <= 5'd0;
+        end else if (!link_open) begin
             status_kind  <= 1'b0;
             channel      <= {CW{1'b0}};
             sent_reasons <= 5'd0;
@@ -214,8 +225,10 @@ module packet_builder #(
         end
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            byte_number <= 6'd0;
+        else if (!link_open)
             byte_number <= 6'd0;
         else if (start)
             byte_number <= 6'd0;
@@ -223,8 +236,12 @@ module packet_builder #(
             byte_number <= byte_number + 6'd1;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            payload  <= 8'h00;
+            crc_high <= 1'b0;
+            crc_low  <= 1'b0;
+        end else if (!link_open) begin
             payload  <= 8'h00;
             crc_high <= 1'b0;
             crc_low  <= 1'b0;
@@ -236,8 +253,10 @@ module packet_builder #(
     end
 
     // Lost count is payload byte 2.
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            released_lost <= 8'd0;
+        else if (!link_open)
             released_lost <= 8'd0;
         else if ((state == LOAD) && !status_kind && (byte_number == 6'd5))
             released_lost <= measurement_byte;
@@ -251,8 +270,10 @@ module packet_builder #(
         .crc_next (crc_next)
     );
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            crc <= 16'hFFFF;
+        else if (!link_open)
             crc <= 16'hFFFF;
         else if (start)
             crc <= 16'hFFFF;
@@ -277,15 +298,19 @@ module packet_builder #(
     assign status_taken = start & status_pending;
     assign status_sent  = (state == DONE) && status_kind;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            last_channel <= LAST_CHANNEL;
+        else if (!link_open)
             last_channel <= LAST_CHANNEL;
         else if (finished_measurement)
             last_channel <= channel;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            holdoff <= HOLDOFF;
+        else if (!link_open)
             holdoff <= HOLDOFF;
         else if (holdoff != 5'd0)
             holdoff <= holdoff - 5'd1;

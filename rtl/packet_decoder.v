@@ -5,7 +5,7 @@
 module packet_decoder (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        link_rst_n,
+    input  wire        link_open,
 
     input  wire        enable,
     input  wire        head_valid,
@@ -88,8 +88,10 @@ module packet_decoder (
     // Framing state
     // ------------------------------------------------------------------
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            framing <= 1'b0;
+        else if (!link_open)
             framing <= 1'b0;
         else if (sync_found)
             framing <= 1'b1;
@@ -97,8 +99,10 @@ module packet_decoder (
             framing <= 1'b0;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            window <= NO_SYNC;
+        else if (!link_open)
             window <= NO_SYNC;
         else if (discard || packet_good)
             window <= NO_SYNC;
@@ -106,8 +110,10 @@ module packet_decoder (
             window <= candidate[5:0];
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            symbol_index <= 2'd0;
+        else if (!link_open)
             symbol_index <= 2'd0;
         else if (sync_found)
             symbol_index <= 2'd0;
@@ -115,8 +121,10 @@ module packet_decoder (
             symbol_index <= symbol_index + 2'd1;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            byte_index <= 8'd0;
+        else if (!link_open)
             byte_index <= 8'd0;
         else if (sync_found)
             byte_index <= 8'd0;
@@ -127,8 +135,10 @@ module packet_decoder (
     // The command unit takes every command at once: a register write is
     // done in 3 cycles and a code load stalls this decoder, while the next
     // packet needs at least 20 symbols.
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            command_valid <= 1'b0;
+        else if (!link_open)
             command_valid <= 1'b0;
         else
             command_valid <= packet_good;
@@ -142,8 +152,10 @@ module packet_decoder (
         .crc_next (crc_next)
     );
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            crc <= 16'hFFFF;
+        else if (!link_open)
             crc <= 16'hFFFF;
         else if (sync_found)
             crc <= 16'hFFFF;

@@ -8,7 +8,7 @@ module packet_unit #(
     input  wire                    clk,
     input  wire                    clk_root,
     input  wire                    rst_n,
-    input  wire                    link_rst_n,
+    input  wire                    link_open,
 
     input  wire                    rx_valid,
     input  wire [1:0]              rx_symbol,
@@ -102,7 +102,7 @@ module packet_unit #(
     symbol_buffer u_buffer (
         .clk             (clk),
         .rst_n           (rst_n),
-        .link_rst_n      (link_rst_n),
+        .link_open       (link_open),
         .write           (rx_pop),
         .write_symbol    (rx_symbol),
         .full            (buffer_full),
@@ -125,7 +125,7 @@ module packet_unit #(
     packet_decoder u_decoder (
         .clk            (clk),
         .rst_n          (rst_n),
-        .link_rst_n     (link_rst_n),
+        .link_open      (link_open),
         .enable         (~writing & ~flushing),
         .head_valid     (head_valid),
         .head_symbol    (head_symbol),
@@ -204,7 +204,8 @@ module packet_unit #(
         .CHANNELS       (CHANNELS)
     ) u_builder (
         .clk            (clk),
-        .link_rst_n     (link_rst_n),
+        .rst_n          (rst_n),
+        .link_open      (link_open),
         .clock_on       (clock_on),
         .tx_ready       (tx_ready),
         .tx_push        (tx_push),
@@ -226,7 +227,7 @@ module packet_unit #(
     status_counters u_counters (
         .clk           (clk),
         .rst_n         (rst_n),
-        .link_rst_n    (link_rst_n),
+        .link_open     (link_open),
         .crc_error     (crc_error),
         .format_error  (format_error),
         .refused       (refused),
@@ -249,7 +250,7 @@ module packet_unit #(
     ) u_wake (
         .clk_root           (clk_root),
         .rst_n              (rst_n),
-        .link_rst_n         (link_rst_n),
+        .link_open          (link_open),
         .rx_valid           (rx_valid),
         .dump_full_any      (|dump_full),
         .unit_active        (buffer_pending | command_valid | command_active | builder_active),

@@ -7,7 +7,7 @@ module packet_wake #(
 ) (
     input  wire                clk_root,
     input  wire                rst_n,
-    input  wire                link_rst_n,
+    input  wire                link_open,
 
     input  wire                rx_valid,
     input  wire                dump_full_any,
@@ -62,8 +62,10 @@ module packet_wake #(
             bist_renewed <= 1'b0;
     end
 
-    always @(posedge clk_root or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n)
+            link_renewed <= 2'b00;
+        else if (!link_open)
             link_renewed <= 2'b00;
         else
             link_renewed <= events[4:3] | (link_renewed & ~{2{status_taken}});
@@ -76,8 +78,10 @@ module packet_wake #(
             core_reset_seen <= 1'b0;
     end
 
-    always @(posedge clk_root or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n)
+            link_reset_seen <= 1'b1;
+        else if (!link_open)
             link_reset_seen <= 1'b1;
         else if (cleared[1])
             link_reset_seen <= 1'b0;
@@ -92,8 +96,10 @@ module packet_wake #(
             bist_done_seen <= 1'b0;
     end
 
-    always @(posedge clk_root or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n)
+            error_seen <= 1'b0;
+        else if (!link_open)
             error_seen <= 1'b0;
         else if (events[3])
             error_seen <= 1'b1;
@@ -101,8 +107,10 @@ module packet_wake #(
             error_seen <= 1'b0;
     end
 
-    always @(posedge clk_root or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk_root or negedge rst_n) begin
+        if (!rst_n)
+            requested_seen <= 1'b0;
+        else if (!link_open)
             requested_seen <= 1'b0;
         else if (events[4])
             requested_seen <= 1'b1;

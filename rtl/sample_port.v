@@ -10,7 +10,7 @@ module sample_port (
 
     input  wire        clk_core,
     input  wire        rst_core_n,
-    input  wire        rst_count_n,
+    input  wire        smp_open,
     input  wire        broadcast_enable,
     output reg  [3:0]  sample,
     output reg         sample_valid,
@@ -50,11 +50,13 @@ module sample_port (
     ) u_fifo (
         .write_clk   (clk_smp),
         .write_rst_n (rst_smp_n),
+        .write_clear (1'b0),
         .write_en    (core_ready_sync),
         .write_data  (captured),
         .write_room  (),
         .read_clk    (clk_core),
         .read_rst_n  (rst_core_n),
+        .read_clear  (~smp_open),
         .read_en     (1'b1),
         .read_data   (fifo_head),
         .read_empty  (fifo_empty)
@@ -68,12 +70,14 @@ module sample_port (
         if (!rst_core_n) begin
             core_ready <= 1'b0;
         end else begin
-            core_ready <= 1'b1;
+            core_ready <= smp_open;
         end
     end
 
-    // the FIFO drains even while every channel is off
-    assign broadcast = ~fifo_empty & broadcast_enable;
+    // The FIFO drains even while every channel is off. While the sample
+    // reset is being taken, the write side may already be clear and the
+    // pointer seen here may mix old and new bits.
+    assign broadcast = ~fifo_empty & broadcast_enable & smp_open;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -89,8 +93,8 @@ module sample_port (
 
     // Shared sample counter. It holds the number of the sample on the bus
     // while sample_valid is high, and of the next sample otherwise.
-    always @(posedge clk_core or negedge rst_count_n) begin
-        if (!rst_count_n) begin
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
             sample_time <= 32'd0;
         end else if (sample_valid) begin
             sample_time <= sample_time + 32'd1;

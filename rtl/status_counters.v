@@ -5,7 +5,7 @@
 module status_counters (
     input  wire       clk,
     input  wire       rst_n,
-    input  wire       link_rst_n,
+    input  wire       link_open,
 
     input  wire       crc_error,
     input  wire       format_error,
@@ -25,29 +25,37 @@ module status_counters (
     // Link counters
     // ------------------------------------------------------------------
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            crc_errors <= 8'd0;
+        else if (!link_open)
             crc_errors <= 8'd0;
         else if (crc_error && (crc_errors != 8'hFF))
             crc_errors <= crc_errors + 8'd1;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            format_errors <= 8'd0;
+        else if (!link_open)
             format_errors <= 8'd0;
         else if (format_error && (format_errors != 8'hFF))
             format_errors <= format_errors + 8'd1;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            refusals <= 8'd0;
+        else if (!link_open)
             refusals <= 8'd0;
         else if (refused && (refusals != 8'hFF))
             refusals <= refusals + 8'd1;
     end
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            last_refusal <= 3'd0;
+        else if (!link_open)
             last_refusal <= 3'd0;
         else if (refused)
             last_refusal <= refusal_code;

@@ -40,8 +40,8 @@ module sundowner_core #(
     wire                clk_pkt;
 
     wire                rst_core_n;
-    wire                rst_core_smp_n;
-    wire                rst_core_host_n;
+    wire                smp_open;
+    wire                link_open;
     wire                rst_smp_n;
     wire                rst_host_n;
     wire                bank_reset_hold;
@@ -74,8 +74,8 @@ module sundowner_core #(
         .clk_bank        (clk_bank),
         .clk_pkt         (clk_pkt),
         .rst_core_n      (rst_core_n),
-        .rst_core_smp_n  (rst_core_smp_n),
-        .rst_core_host_n (rst_core_host_n),
+        .smp_open        (smp_open),
+        .link_open       (link_open),
         .rst_smp_n       (rst_smp_n),
         .rst_host_n      (rst_host_n),
         .bank_reset_hold (bank_reset_hold)
@@ -107,8 +107,8 @@ module sundowner_core #(
         .smp_i            (smp_i),
         .smp_q            (smp_q),
         .clk_core         (clk_core),
-        .rst_core_n       (rst_core_smp_n),
-        .rst_count_n      (rst_core_n),
+        .rst_core_n       (rst_core_n),
+        .smp_open         (smp_open),
         .broadcast_enable (broadcast_enable),
         .sample           (sample),
         .sample_valid     (sample_valid),
@@ -136,7 +136,8 @@ module sundowner_core #(
         .host_tx_valid (host_tx_valid),
         .host_tx_data  (host_tx_data),
         .clk_core      (clk_core),
-        .rst_core_n    (rst_core_host_n),
+        .rst_core_n    (rst_core_n),
+        .link_open     (link_open),
         .rx_pop        (rx_pop),
         .rx_valid      (rx_valid),
         .rx_symbol     (rx_symbol),
@@ -178,7 +179,7 @@ module sundowner_core #(
         .clk                 (clk_pkt),
         .clk_root            (clk_core),
         .rst_n               (rst_core_n),
-        .link_rst_n          (rst_core_host_n),
+        .link_open           (link_open),
         .rx_valid            (rx_valid),
         .rx_symbol           (rx_symbol),
         .rx_pop              (rx_pop),

@@ -5,7 +5,7 @@
 module symbol_buffer (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        link_rst_n,
+    input  wire        link_open,
 
     input  wire        write,
     input  wire [1:0]  write_symbol,
@@ -49,8 +49,10 @@ module symbol_buffer (
 
     // The popped symbol is registered first, so that rx_pop drives only
     // this stage and not the row enables.
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            input_valid <= 1'b0;
+        else if (!link_open)
             input_valid <= 1'b0;
         else
             input_valid <= write;
@@ -181,8 +183,10 @@ module symbol_buffer (
 
     // A link reset discards every buffered symbol, but only after a code
     // load that has passed its CRC has read its words.
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            flushing <= 1'b1;
+        else if (!link_open)
             flushing <= 1'b1;
         else if (!flush_hold)
             flushing <= 1'b0;
