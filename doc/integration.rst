@@ -581,7 +581,7 @@ listed below, as the flow's scan report of the hand-off layout gives them
      - 9
 
 A full load or unload of the chains takes 4,426 shift cycles, 177 us at
-25 MHz. Each chain ends on a flop without a reset, so ``scan_out`` is unknown
+25 MHz. Each chain ends on a flop with a reset, so ``scan_out`` is known
 after reset.
 
 Memory self-test

@@ -231,10 +231,11 @@ bit 0 the magnitude (0 for 1, 1 for 3). The four codes are listed below.
      - -3
 
 Samples cross into the core through a FIFO and are broadcast to the channels,
-one per core cycle at most. The port has no flow control, because the core
-takes a sample in every cycle in which one is waiting, and the FIFO cannot
-fill at 40.92 Msps. While no channel is on, samples are dropped and the sample
-counter (section 7.1) holds.
+one per core cycle at most. A sample reaches the channels at most one
+``smp_clk`` cycle and four ``core_clk`` cycles after the edge that takes it.
+The port has no flow control, because the core takes a sample in every cycle
+in which one is waiting, and the FIFO cannot fill at 40.92 Msps. While no
+channel is on, samples are dropped and the sample counter (section 7.1) holds.
 
 Host link
 =========
@@ -272,12 +273,12 @@ presents one nibble on ``host_tx_data``, and ``host_tx_clk`` is a copy of
 ``host_clk`` for the host to capture it with. The high nibble of each byte
 comes first. Valid can fall between any two nibbles, and the host counts valid
 nibbles only. The host cannot stall the transmit path, which carries up to
-200 Mbit/s. ``host_tx_data`` has no meaning while valid is low.
+200 Mbit/s. While packets wait, the chip sends them at the full rate.
+``host_tx_data`` has no meaning while valid is low.
 
-After a reset of the host or core domain ``host_tx_valid`` stays low for at
-least 8 ``host_clk`` cycles, and the next valid nibble is the high nibble of
-the SYNC byte of a status packet. A packet cut by a reset is incomplete and
-fails its CRC at the host.
+After a reset of the host or core domain the next valid nibble is the high
+nibble of the SYNC byte of a status packet (section 8.3). A packet cut by a
+reset is incomplete and fails its CRC at the host.
 
 Packets
 =======
@@ -336,6 +337,11 @@ The decoder handles each packet by the following rules:
   swallowed is still found.
 * It executes no part of a packet before its CRC has passed. A CODE packet
   with a bad CRC leaves code memory unchanged.
+
+The re-hunt scans the held symbols at one per core cycle, and the bound of
+section 6.2 for a packet found that way counts from the scan of its last
+symbol. The decoder has no time-out. A packet cut short takes in the bytes
+that follow until its LENGTH is complete.
 
 Packets are executed in the order received. A packet is executed only after
 the previous one has finished, its code writes included. Every discard
@@ -467,9 +473,9 @@ The status packet (TYPE 0x82, LENGTH 12) has the payload below.
      - Content
    * - 0
      - reasons
-     - bit 0 CORE_RESET, bit 1 LINK_RESET (``host_rst_n``), bit 2 BIST_DONE,
-       bit 3 ERROR (a packet refused or discarded), bit 4 REQUESTED, raised
-       since the previous status packet
+     - bit 0 CORE_RESET, bit 1 LINK_RESET (``host_rst_n`` or ``core_rst_n``),
+       bit 2 BIST_DONE, bit 3 ERROR (a packet refused or discarded), bit 4
+       REQUESTED, raised since the previous status packet
    * - 1
      - state
      - bit 0 CODE_VALID, bit 1 BIST_RUNNING, bit 2 BIST_RESULT (bytes 2 and 3
@@ -499,6 +505,9 @@ The status packet (TYPE 0x82, LENGTH 12) has the payload below.
      - CHANNELS
      - number of channel engines
 
+Byte 0 holds the reasons pending when the packet starts, and every other byte
+is read as it is built.
+
 The counters in bytes 6 to 8 saturate at 255. They and byte 9 are cleared by
 ``host_rst_n`` and by ``core_rst_n``. Byte 10 saturates at 255 and is cleared
 by ``core_rst_n`` alone. A dump lost after the last kept dump of a channel
@@ -510,8 +519,8 @@ before that adds nothing and its resent copy adds the count once. A packet
 cut by ``host_rst_n`` while its last bytes are still in the transmit FIFO or
 the serializer (up to nine bytes, 0.36 us) is not sent again, and its dump
 and the losses that it carried are not counted again.
-``CODE_VALID`` is cleared by core reset and by BIST
-start, and set by the first CODE packet written after either.
+``CODE_VALID`` is cleared by core reset and by BIST start, and set when the
+last word of the first CODE packet written after either is written.
 ``BIST_RESULT`` is set when BIST completes and cleared by core reset and by
 the next BIST start, and bytes 2 and 3 are zero while it is clear.
 
@@ -548,8 +557,8 @@ The codes are listed below.
      - WRITE of a staged register (0x00 to 0x02), or CONTROL with
        ON = 1 and COMMIT = 1, while a commit is pending
    * - 6
-     - WRITE to channel ``CHANNELS`` or above, or to an unknown register
-       index
+     - WRITE with ADDR[15:8] outside 0x10 to 0x0F + ``CHANNELS``, or to an
+       unknown register index
 
 Where more than one code applies to a WRITE, code 6 is checked first, then
 4, 5 and 3.
@@ -673,7 +682,8 @@ buffer is still sent.
 
 A write takes effect at most 16 core cycles, and ON = 1 at most 20 core
 cycles, after the ``host_clk`` edge that takes the last symbol of its packet,
-provided that no earlier packet is still executing.
+provided that no earlier packet is still executing and the packet was not
+found by a re-hunt (section 5.2).
 
 Channel arithmetic
 ==================
@@ -839,18 +849,19 @@ sample n + 1.
      - theta(n+1)
 
 In the first period after switch-on, integration begins at the first sample
-for which the channel holds every code word that its replicas need, at most
-80 core cycles after ON takes effect. Earlier samples advance the NCOs but are
-not accumulated, and sample_count counts only the integrated samples. An
-epoch that falls before the first integrated sample ends no period and gives
-no dump, so the first period then runs to the following epoch. The fetch
-timing decides on which side of the first integrated sample an epoch within
-those 80 cycles falls, so either outcome can be seen. The host tells them
-apart by FIRST, sample_time and sample_count. A commit cannot take effect
-before the first integrated sample, because it needs a second WRITE packet,
-which ends at least 101 core cycles after the one that sets ON. Every later
-period integrates all of its samples. The dump of the first period has FIRST
-set.
+for which the channel holds every code word that its replicas need, at most 80
+core cycles after the later of ON taking effect and sample 0. This also holds
+for a channel started while ``smp_rst_n`` is low. Earlier samples advance the
+NCOs but are not accumulated, and sample_count counts only the integrated
+samples. An epoch that falls before the first integrated sample ends no period
+and gives no dump, so the first period then runs to the following epoch. The
+fetch timing decides on which side of the first integrated sample an epoch
+within those 80 cycles falls, so either outcome can be seen. The host tells
+them apart by FIRST, sample_time and sample_count. While samples arrive, a
+commit cannot take effect before the first integrated sample, because it needs
+a second WRITE packet, which ends at least 101 core cycles after the one that
+sets ON. Every later period integrates all of its samples. The dump of the
+first period has FIRST set.
 
 STARVED is set when a replica lacked its code word at some sample of the
 period, and the sums of that dump are undefined. It never occurs within the
@@ -865,8 +876,9 @@ Commits
 An accepted COMMIT copies the whole staged set (CARRIER_FREQ, CODE_RATE and
 SPACING) into the active set at the first epoch after it takes effect. The new
 values apply from sample n + 1 after that epoch, and the dump of the period
-that begins there has UPDATED set. The start registers never change while a
-channel runs.
+that begins there has UPDATED set. The step from sample n to sample n + 1, and
+so P(n+1) and theta(n+1) in the dump, still use the old values. The start
+registers never change while a channel runs.
 
 Dump buffer
 -----------
@@ -904,7 +916,8 @@ left half reset. The effect of each pin alone is listed below.
        unit and its counters, the sample counter, the sample FIFO and both
        host FIFOs with the serializer
      - samples dropped, ``host_rx_ready`` and ``host_tx_valid`` low
-     - status packet with CORE_RESET, ``CODE_VALID`` 0, code memory undefined
+     - status packet with CORE_RESET and LINK_RESET, ``CODE_VALID`` 0, code
+       memory undefined
    * - ``smp_rst_n``
      - sample capture and both sides of the sample FIFO
      - samples dropped
@@ -914,14 +927,16 @@ left half reset. The effect of each pin alone is listed below.
      - the host domain, both sides of both host FIFOs, the decoder and the
        packet builder, and the error counters
      - ``host_rx_ready`` and ``host_tx_valid`` low
-     - status packet with LINK_RESET, and the dump whose packet was cut is
-       sent again if the reset came before the packet's last byte entered
-       the transmit FIFO (see below)
+     - status packet with LINK_RESET. Pending ERROR and REQUESTED reasons
+       are dropped, and a pending CORE_RESET or BIST_DONE is reported after
+       the release. The dump whose packet was cut is sent again if the reset
+       came before the packet's last byte entered the transmit FIFO (see
+       below).
 
-When ``core_rst_n`` and ``host_rst_n`` overlap, the status packet after
-release has CORE_RESET set and may have LINK_RESET set as well. A packet cut
-by a reset is never executed, and the status packet that follows the reset
-tells the host to send it again.
+Because a core reset also resets both host FIFOs, the decoder and the packet
+builder, the status packet after every core reset has both CORE_RESET and
+LINK_RESET set. A packet cut by a reset is never executed, and the status
+packet that follows the reset tells the host to send it again.
 
 Minimum length
 --------------
@@ -939,8 +954,8 @@ release the ports behave as follows:
 * ``host_rx_ready`` rises within 6 ``host_clk`` cycles after the later of
   ``host_rst_n`` and ``core_rst_n`` is released, and every symbol that the
   host sends once it has sampled ready high is taken.
-* ``host_tx_valid`` stays low for at least 8 ``host_clk`` cycles after that
-  release, and then a status packet begins.
+* ``host_tx_valid`` is low on at least the first 8 rising edges of
+  ``host_clk`` after that release, and then a status packet begins.
 * Samples taken on the first two rising edges of ``smp_clk`` after the later
   of ``smp_rst_n`` and ``core_rst_n`` is released are dropped, and from the
   fourth edge on every sample is accepted. The sample of the third edge may
@@ -1004,8 +1019,9 @@ register, bank, buffer or link, or states that their order is free.
      - Refused with code 1, and the running test goes on.
    * - Dumps of several channels and the host link
      - One packet at a time, round-robin by channel number, starting after
-       the channel last sent. A waiting dump keeps its buffer, and later
-       dumps of that channel are lost and counted.
+       the channel last sent. After a link reset the round robin starts at
+       channel 0. A waiting dump keeps its buffer, and later dumps of that
+       channel are lost and counted.
    * - An epoch and a dump buffer whose packet is being built
      - The new dump is discarded and counted as lost, and the packet holds
        the old dump alone.
@@ -1020,6 +1036,9 @@ register, bank, buffer or link, or states that their order is free.
        fails its CRC at the host. After ``host_rst_n`` the dump is sent
        again unless the packet's last byte had entered the transmit FIFO,
        and after ``core_rst_n`` it is lost with the channel state.
+   * - ``host_rst_n`` within 16 core cycles (20 for ON = 1) after the last
+       symbol of a packet
+     - The packet is executed whole or not at all.
    * - ``host_rst_n`` while a CODE packet is being written
      - The order is free, and some of its words may be written. Sending the
        packet again completes the load.

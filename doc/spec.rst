@@ -815,8 +815,8 @@ The grid has the layers listed below, from the top.
      - horizontal
      - rails along the cell rows
 
-The ring has one 25 um line per net, 6 um apart and 6 um from the core, which
-takes 62 um of the 80 um band between the pads and the core. It taps the core
+The ring has one 20 um line per net, 6 um apart and 6 um from the core, which
+takes 52 um of the 80 um band between the pads and the core. It taps the core
 supply rails of the pad ring at every pad, and the six VDD and six VSS pads
 feed those rails. The TopMetal1 and TopMetal2 straps are 8 um wide at 60 um
 pitch per net, with 22 um between the two nets. The macros' ``VDD!`` columns
@@ -838,16 +838,16 @@ The grid is sized for 100 mW of core power (93 mA), a value chosen above the
 expected full-load figure, which the first power run replaces. The longest
 ring run between two pads of one net is the VSS run from the top of the east
 side down to the VSS pad at south position 9, about 3 mm. It feeds about three
-eighths of the straps (35 mA) from both ends. Each half, 1.5 mm of a 25 um line
-at 0.021 ohm/sq or less (1.26 ohm), carries up to 17 mA spread along it and
-drops 17 mA x 1.26 ohm / 2 = 11 mV. The pad ring's own supply rails, which run
-in parallel, are left out, so this is an upper figure.
+eighths of the straps (35 mA) from both ends. Each half, 1.5 mm of a 20 um
+line at 0.021 ohm/sq or less (1.58 ohm), carries up to 17 mA spread along it
+and drops 17 mA x 1.58 ohm / 2 = 13.4 mV. The pad ring's own supply rails,
+which run in parallel, are left out, so this is an upper figure.
 
 A strap layer fed from both ends drops I x pitch x R_sq / (8 x width). That is
 1.8 mV for the TopMetal1 straps and 1.3 mV for the TopMetal2 straps if either
 carried the whole current, and about 0.8 mV with the two sharing it. The
-Metal1 rails, fed every 60 um, add under 0.1 mV. The total of about 12 mV is
-70% of the 17.3 mV budget at the sizing value, and the drop at the real
+Metal1 rails, fed every 60 um, add under 0.1 mV. The total of about 14.3 mV
+is 83% of the 17.3 mV budget at the sizing value, and the drop at the real
 full-load power scales down in proportion.
 
 Timing budgets
