@@ -897,11 +897,16 @@ Resets
 Effect of each reset
 --------------------
 
-The chip has one reset pin per clock domain, each active low. A reset is
-asserted asynchronously and released through a two-flop synchronizer in every
-domain that it clears. A pin that clears the logic on one side of a crossing
-between clocks also clears the other side at the same time, so that no FIFO is
-left half reset. The effect of each pin alone is listed below.
+The chip has one reset pin per clock domain, each active low. ``core_rst_n``
+is asserted asynchronously in every domain. ``smp_rst_n`` and ``host_rst_n``
+are asserted asynchronously in their own domain, and the core takes each of
+them through a two-flop synchronizer on assertion as well as release, so that
+every core register sees it on the same edge. The core has cleared its part
+within six ``core_clk`` cycles after the pin falls. Every reset is released
+through a two-flop synchronizer in each domain that it clears. A pin that
+clears the logic on one side of a crossing between clocks also clears the
+other side while it is held, so that no FIFO is left half reset. The effect of
+each pin alone is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -929,9 +934,9 @@ left half reset. The effect of each pin alone is listed below.
      - ``host_rx_ready`` and ``host_tx_valid`` low
      - status packet with LINK_RESET. Pending ERROR and REQUESTED reasons
        are dropped, and a pending CORE_RESET or BIST_DONE is reported after
-       the release. The dump whose packet was cut is sent again if the reset
-       came before the packet's last byte entered the transmit FIFO (see
-       below).
+       the release. The dump whose packet was cut is sent again if the core
+       took the reset before the packet's last byte entered the transmit
+       FIFO (see below).
 
 Because a core reset also resets both host FIFOs, the decoder and the packet
 builder, the status packet after every core reset has both CORE_RESET and
@@ -1034,8 +1039,9 @@ register, bank, buffer or link, or states that their order is free.
        A receive packet cut by the reset fails its CRC or is cut off by the
        decoder reset, and is never executed. A transmit packet cut by it
        fails its CRC at the host. After ``host_rst_n`` the dump is sent
-       again unless the packet's last byte had entered the transmit FIFO,
-       and after ``core_rst_n`` it is lost with the channel state.
+       again unless the packet's last byte had entered the transmit FIFO
+       before the core took the reset, and after ``core_rst_n`` it is lost
+       with the channel state.
    * - ``host_rst_n`` within 16 core cycles (20 for ON = 1) after the last
        symbol of a packet
      - The packet is executed whole or not at all.

@@ -436,13 +436,32 @@ which bring them from 0.8 ns to about 2.4 ns against a mean of 3.2 ns).
 Resets
 ======
 
-Each domain has its own reset pin. A pin asserts its domain's flops
+Each domain has its own reset pin. A pin asserts its own domain's flops
 asynchronously, and its release passes through a two-flop synchronizer in
 every domain that it clears. A crossing between two domains has a link reset,
-the AND of both pins, synchronized into each side, so that both sides of each
-FIFO are reset together. ``test_mode`` bypasses the synchronizers. The effect
-of each pin on the ports and on the host's view is given in the interface
-specification, section Resets.
+the AND of both pins, synchronized into the sample or host side, so that both
+sides of each FIFO are reset while either pin is low.
+
+The core takes ``smp_rst_n`` and ``host_rst_n`` through a two-flop
+synchronizer on assertion too (``smp_open`` and ``link_open``, cleared by the
+core reset alone), and every core register of the sample and link paths is
+cleared by the core reset asynchronously and by its flag synchronously. An
+asynchronous clear there would reach registers that only the core reset
+clears, such as the sample counter, the engines and the command unit, at no
+defined point of their clock, so that some of them would take a sample or a
+command and others not. The core-side FIFO pointers are cleared by the flags,
+and the sample broadcast, ``rx_valid`` and ``tx_ready`` are held low while a
+flag is low, because the far side of each FIFO is cleared at once by its pin
+and the pointer seen through the synchronizer can mix old and new bits in the
+cycles before the flag falls. The LINK_RESET reason wakes the packet unit's
+gated clock, which then delivers the clears. The flag falls on the second or
+third ``core_clk`` edge after the pin, the ungated registers clear on the
+next edge, and the packet unit's registers at most two edges later, so the
+core has cleared its part within six ``core_clk`` cycles (52.2 ns).
+
+``test_mode`` bypasses the synchronizers. The effect of each pin on the ports
+and on the host's view is given in the interface specification, section
+Resets.
 
 During core reset, and for 8 core cycles after its release, the bank-group
 gate is held open with every macro enable low and no grant, so that the macro
@@ -481,7 +500,9 @@ been held through two edges of its clock before the release starts.
      - 80.0 ns
 
 One minimum of 200 ns serves all three pins, with all three clocks running.
-The remaining margin covers the pad and reset tree delay and clock jitter.
+The six ``core_clk`` cycles (52.2 ns) in which the core takes ``smp_rst_n`` or
+``host_rst_n`` lie within each pin's figure in the table. The remaining margin
+covers the pad and reset tree delay and clock jitter.
 
 Modes
 =====

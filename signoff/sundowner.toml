@@ -78,7 +78,7 @@ reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit 
 scheme = "reset"
 from   = ["core_rst_n", "smp_rst_n", "host_rst_n"]
 modes  = ["func"]
-reason = "each reset pin is asserted at once and released through a two-flop synchronizer in every domain that it clears"
+reason = "core_rst_n is asserted at once and released through a two-flop synchronizer in every domain; smp_rst_n and host_rst_n likewise in their own domain, and the core takes each through a two-flop synchronizer on assertion and release"
 
 [[crossing]]
 scheme = "synchroniser"
