@@ -436,13 +436,32 @@ which bring them from 0.8 ns to about 2.4 ns against a mean of 3.2 ns).
 Resets
 ======
 
-Each domain has its own reset pin. A pin asserts its domain's flops
+Each domain has its own reset pin. A pin asserts its own domain's flops
 asynchronously, and its release passes through a two-flop synchronizer in
 every domain that it clears. A crossing between two domains has a link reset,
-the AND of both pins, synchronized into each side, so that both sides of each
-FIFO are reset together. ``test_mode`` bypasses the synchronizers. The effect
-of each pin on the ports and on the host's view is given in the interface
-specification, section Resets.
+the AND of both pins, synchronized into the sample or host side, so that both
+sides of each FIFO are reset while either pin is low.
+
+The core takes ``smp_rst_n`` and ``host_rst_n`` through a two-flop
+synchronizer on assertion too (``smp_open`` and ``link_open``, cleared by the
+core reset alone), and every core register of the sample and link paths is
+cleared by the core reset asynchronously and by its flag synchronously. An
+asynchronous clear there would reach registers that only the core reset
+clears, such as the sample counter, the engines and the command unit, at no
+defined point of their clock, so that some of them would take a sample or a
+command and others not. The core-side FIFO pointers are cleared by the flags,
+and the sample broadcast, ``rx_valid`` and ``tx_ready`` are held low while a
+flag is low, because the far side of each FIFO is cleared at once by its pin
+and the pointer seen through the synchronizer can mix old and new bits in the
+cycles before the flag falls. The LINK_RESET reason wakes the packet unit's
+gated clock, which then delivers the clears. The flag falls on the second or
+third ``core_clk`` edge after the pin, the ungated registers clear on the
+next edge, and the packet unit's registers at most two edges later, so the
+core has cleared its part within six ``core_clk`` cycles (52.2 ns).
+
+``test_mode`` bypasses the synchronizers. The effect of each pin on the ports
+and on the host's view is given in the interface specification, section
+Resets.
 
 During core reset, and for 8 core cycles after its release, the bank-group
 gate is held open with every macro enable low and no grant, so that the macro
@@ -481,7 +500,9 @@ been held through two edges of its clock before the release starts.
      - 80.0 ns
 
 One minimum of 200 ns serves all three pins, with all three clocks running.
-The remaining margin covers the pad and reset tree delay and clock jitter.
+The six ``core_clk`` cycles (52.2 ns) in which the core takes ``smp_rst_n`` or
+``host_rst_n`` lie within each pin's figure in the table. The remaining margin
+covers the pad and reset tree delay and clock jitter.
 
 Modes
 =====
@@ -815,8 +836,8 @@ The grid has the layers listed below, from the top.
      - horizontal
      - rails along the cell rows
 
-The ring has one 25 um line per net, 6 um apart and 6 um from the core, which
-takes 62 um of the 80 um band between the pads and the core. It taps the core
+The ring has one 20 um line per net, 6 um apart and 6 um from the core, which
+takes 52 um of the 80 um band between the pads and the core. It taps the core
 supply rails of the pad ring at every pad, and the six VDD and six VSS pads
 feed those rails. The TopMetal1 and TopMetal2 straps are 8 um wide at 60 um
 pitch per net, with 22 um between the two nets. The macros' ``VDD!`` columns
@@ -838,16 +859,16 @@ The grid is sized for 100 mW of core power (93 mA), a value chosen above the
 expected full-load figure, which the first power run replaces. The longest
 ring run between two pads of one net is the VSS run from the top of the east
 side down to the VSS pad at south position 9, about 3 mm. It feeds about three
-eighths of the straps (35 mA) from both ends. Each half, 1.5 mm of a 25 um line
-at 0.021 ohm/sq or less (1.26 ohm), carries up to 17 mA spread along it and
-drops 17 mA x 1.26 ohm / 2 = 11 mV. The pad ring's own supply rails, which run
-in parallel, are left out, so this is an upper figure.
+eighths of the straps (35 mA) from both ends. Each half, 1.5 mm of a 20 um
+line at 0.021 ohm/sq or less (1.58 ohm), carries up to 17 mA spread along it
+and drops 17 mA x 1.58 ohm / 2 = 13.4 mV. The pad ring's own supply rails,
+which run in parallel, are left out, so this is an upper figure.
 
 A strap layer fed from both ends drops I x pitch x R_sq / (8 x width). That is
 1.8 mV for the TopMetal1 straps and 1.3 mV for the TopMetal2 straps if either
 carried the whole current, and about 0.8 mV with the two sharing it. The
-Metal1 rails, fed every 60 um, add under 0.1 mV. The total of about 12 mV is
-70% of the 17.3 mV budget at the sizing value, and the drop at the real
+Metal1 rails, fed every 60 um, add under 0.1 mV. The total of about 14.3 mV
+is 83% of the 17.3 mV budget at the sizing value, and the drop at the real
 full-load power scales down in proportion.
 
 Timing budgets
