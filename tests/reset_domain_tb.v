@@ -405,6 +405,8 @@ module reset_domain_tb;
     integer write_none;
     integer smp_resets;
     integer smp_checked;
+    integer pair_faults;
+    integer phase_faults;
     reg     first_code_valid;
     reg     on_after;
     integer base [0:7];
@@ -620,7 +622,8 @@ module reset_domain_tb;
             for (k = 0; k < count; k = k + 1) begin
                 smp_checked = smp_checked + 1;
                 if (dumps[0][base[0] + k][343:0] != dumps[1][base[1] + k][343:0]) begin
-                    failures = failures + 1;
+                    failures    = failures + 1;
+                    pair_faults = pair_faults + 1;
                     if (shown < FAIL_LINES) begin
                         $display("FAIL dump %0d differs between channels 0 and 1", k);
                         $display("  channel 0: %0s", dump_text(dumps[0][base[0] + k]));
@@ -641,7 +644,8 @@ module reset_domain_tb;
                     carrier_expected = dump_carrier(first) + CARRIER_FREQ * elapsed;
                     if (dump_code(dump) != code_expected[47:0] || dump_carrier(dump) != carrier_expected
                             || dump_count(dump) != dump_time(dump) - dump_time(previous)) begin
-                        failures = failures + 1;
+                        failures     = failures + 1;
+                        phase_faults = phase_faults + 1;
                         if (shown < FAIL_LINES) begin
                             $display("FAIL dump %0d of channel %0d: code %h carrier %h count %0d, expected %h %h %0d from sample_time",
                                      k, c, dump_code(dump), dump_carrier(dump), dump_count(dump),
@@ -680,6 +684,8 @@ module reset_domain_tb;
         write_none    = 0;
         smp_resets    = 0;
         smp_checked   = 0;
+        pair_faults   = 0;
+        phase_faults  = 0;
         core_rst_n    = 1'b0;
         smp_rst_n     = 1'b0;
         host_rst_n    = 1'b0;
@@ -746,8 +752,9 @@ module reset_domain_tb;
                 end
             end
             failures = failures + idle;
-            $display("RESULT nets %0d changes %0d between_edges %0d smp_resets %0d skew_holds %0d dump_pairs %0d code_trials %0d (written %0d, not %0d) write_trials %0d (executed %0d, not %0d) measurements %0d link_errors %0d failures %0d",
-                     NETS, changes, faults, smp_resets, skew_holds, smp_checked, code_whole + code_none,
+            $display("RESULT nets %0d changes %0d between_edges %0d smp_resets %0d skew_holds %0d dump_pairs %0d (differing %0d, off sample_time %0d) code_trials %0d (written %0d, not %0d) write_trials %0d (executed %0d, not %0d) measurements %0d link_errors %0d failures %0d",
+                     NETS, changes, faults, smp_resets, skew_holds, smp_checked, pair_faults, phase_faults,
+                     code_whole + code_none,
                      code_whole, code_none, write_whole + write_none, write_whole, write_none,
                      measurement_count, errors, failures);
             if (smp_resets < SMP_TRIALS || code_whole + code_none < HOST_TRIALS
