@@ -16,7 +16,8 @@ TIMEOUT = 600
 # Failures that the asynchronous link and sample clears must give
 PLANTED = [re.compile(r"^FAIL edge u_sample_port\.sample_valid changed", re.M),
            re.compile(r"^FAIL edge u_packet_unit\.command_valid changed", re.M),
-           re.compile(r"^FAIL dump \d+ differs between channels 0 and 1", re.M)]
+           re.compile(r"^FAIL dump \d+ differs between channels 0 and 1", re.M),
+           re.compile(r"^FAIL code trial \d+: .* executed in part", re.M)]
 
 
 def print_failures(text):

@@ -143,6 +143,39 @@ module reset_domain_tb;
         end
     end
 
+    // The command unit sees the command strobe through a copy of the
+    // same kind, while the decoder, the symbol buffer and the wake flops
+    // see the strobe itself.
+    reg     skew_command;
+    reg     skew_command_pending;
+    integer skew_command_holds;
+
+    initial begin
+        skew_command         = 1'b0;
+        skew_command_pending = 1'b0;
+        skew_command_holds   = 0;
+        force dut.u_core.u_packet_unit.u_command.command_valid = skew_command;
+    end
+
+    always @(dut.u_core.u_packet_unit.command_valid) begin
+        if ($realtime == core_rise_ns) begin
+            skew_command = dut.u_core.u_packet_unit.command_valid;
+        end else if (!skew_command_pending) begin
+            skew_command_pending = 1'b1;
+            if (watching) begin
+                skew_command_holds = skew_command_holds + 1;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (skew_command_pending) begin
+            #0.001;
+            skew_command         = dut.u_core.u_packet_unit.command_valid;
+            skew_command_pending = 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------
     // Measurement packets
     // ------------------------------------------------------------------
@@ -401,6 +434,7 @@ module reset_domain_tb;
     integer c;
     integer code_whole;
     integer code_none;
+    integer code_part;
     integer write_whole;
     integer write_none;
     integer smp_resets;
@@ -422,7 +456,6 @@ module reset_domain_tb;
             wait_link_status;
             request_status;
             first_code_valid = status[1][0];
-            $display("TRIAL code 0 offset %0.3f ns: CODE_VALID %b", trial_offset(0, HOST_TRIALS), first_code_valid);
 
             send_code(0, SEED_NEW);
             send_code(1, SEED_OLD);
@@ -449,7 +482,6 @@ module reset_domain_tb;
     // the new code and channel 1 the old one.
     task code_effects;
         reg [351:0] first [0:7];
-        reg [351:0] reference;
         begin
             for (c = 0; c < 8; c = c + 1) begin
                 configure(c, c);
@@ -482,14 +514,16 @@ module reset_domain_tb;
             end
 
             // Trial 0: new code and CODE_VALID together, or neither
-            reference = first[0];
-            if (first_code_valid === 1'b1 && first[2][191:0] == reference[191:0]) begin
+            if (first_code_valid === 1'b1 && first[2][191:0] == first[0][191:0]) begin
                 code_whole = code_whole + 1;
-            end else if (first_code_valid === 1'b0 && first[2][191:0] != reference[191:0]) begin
+                $display("TRIAL code 0 offset %0.3f ns: written, CODE_VALID 1", trial_offset(0, HOST_TRIALS));
+            end else if (first_code_valid === 1'b0 && first[2][191:0] != first[0][191:0]) begin
                 code_none = code_none + 1;
+                $display("TRIAL code 0 offset %0.3f ns: not written, CODE_VALID 0", trial_offset(0, HOST_TRIALS));
             end else begin
-                failure($sformatf("code trial 0: CODE_VALID %b but the slot %0s the new code", first_code_valid,
-                                  first_code_valid ? "lacks" : "holds"));
+                code_part = code_part + 1;
+                failure($sformatf("code trial 0: CODE_VALID %b but the slot %0s the new code, so the packet was executed in part",
+                                  first_code_valid, first_code_valid ? "lacks" : "holds"));
             end
 
             for (trial = 1; trial < HOST_TRIALS; trial = trial + 1) begin
@@ -500,6 +534,7 @@ module reset_domain_tb;
                     code_none = code_none + 1;
                     $display("TRIAL code %0d offset %0.3f ns: not written", trial, trial_offset(trial, HOST_TRIALS));
                 end else begin
+                    code_part = code_part + 1;
                     failure($sformatf("code trial %0d: slot %0d holds neither code, so the packet was executed in part",
                                       trial, 2 + trial));
                 end
@@ -680,6 +715,7 @@ module reset_domain_tb;
         watching      = 1'b0;
         code_whole    = 0;
         code_none     = 0;
+        code_part     = 0;
         write_whole   = 0;
         write_none    = 0;
         smp_resets    = 0;
@@ -752,16 +788,15 @@ module reset_domain_tb;
                 end
             end
             failures = failures + idle;
-            $display("RESULT nets %0d changes %0d between_edges %0d smp_resets %0d skew_holds %0d dump_pairs %0d (differing %0d, off sample_time %0d) code_trials %0d (written %0d, not %0d) write_trials %0d (executed %0d, not %0d) measurements %0d link_errors %0d failures %0d",
+            $display("RESULT nets %0d changes %0d between_edges %0d smp_resets %0d skew_holds %0d dump_pairs %0d (differing %0d, off sample_time %0d) code_trials %0d (written %0d, not %0d, in part %0d) command_skew_holds %0d write_trials %0d (executed %0d, not %0d) measurements %0d link_errors %0d failures %0d",
                      NETS, changes, faults, smp_resets, skew_holds, smp_checked, pair_faults, phase_faults,
-                     code_whole + code_none,
-                     code_whole, code_none, write_whole + write_none, write_whole, write_none,
-                     measurement_count, errors, failures);
-            if (smp_resets < SMP_TRIALS || code_whole + code_none < HOST_TRIALS
+                     code_whole + code_none + code_part, code_whole, code_none, code_part, skew_command_holds,
+                     write_whole + write_none, write_whole, write_none, measurement_count, errors, failures);
+            if (failures != 0 || errors != 0) begin
+                $display("FAIL %0d failures, %0d link errors", failures, errors);
+            end else if (smp_resets < SMP_TRIALS || code_whole + code_none < HOST_TRIALS
                     || write_whole + write_none < HOST_TRIALS) begin
                 $display("FAIL fewer trials than planned");
-            end else if (failures != 0 || errors != 0) begin
-                $display("FAIL %0d failures, %0d link errors", failures, errors);
             end else begin
                 $display("PASS");
             end
