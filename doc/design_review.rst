@@ -275,3 +275,8 @@ the RTL freeze) with its severity, its fix and the run that covers it.
      - low
      - A staged register that the active set loads in that cycle keeps its value, so both sets end with the committed values. The reference model also reloads its staged set at every stop, which it did not before.
      - model test ``test_stop_reloads_staged_set`` (the stop after the epoch), and the bench step ``stop_at_commit_epoch`` of ``+test=commit``, which sweeps the stop from about five core cycles before the epoch's cycle to five after it, restarts without new writes and commits again. It failed on the RTL before the fix (six dumps with the replaced set) and passes after it.
+   * - F-2
+     - ``smp_rst_n`` and ``host_rst_n`` cleared the core side of their crossings asynchronously, while registers that only the core reset clears read those registers: the sample counter and every engine read ``sample_valid``, the command unit and the wake flops read the command strobe, and the channels, the lost total and the core reasons read the builder. A reset in mid-cycle could let some of them take a sample or a command and others not, so that dumps carried phases a sample away from sample_time, or a CODE packet was executed in part.
+     - high
+     - The core takes both pins through a two-flop synchronizer on assertion too and clears the sample and link registers synchronously. The core-side FIFO pointers get synchronous clears, and the sample broadcast, ``rx_valid`` and ``tx_ready`` are held low while the synchronizer's flag is low (runs/reset_domains.rst).
+     - reset domain script (``make reset-domain``). It failed on the RTL before the fix, which its selftest patch restores (strobes changed between edges 109 times, 20 of 21 dump pairs differed, 6 of 6 CODE trials executed in part) and passes after it. ``--selftest`` runs it on the reverse of the fix.

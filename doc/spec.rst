@@ -1101,6 +1101,15 @@ They are listed below.
      - short Icarus simulation of the netlist from unknown state through
        reset
      - no control output or macro enable unknown
+   * - reset domains
+     - Verilator simulation of the RTL with ``smp_rst_n`` at 12 offsets in
+       the core cycle while two channels track, channel 1 seeing a change
+       of the sample bus between edges one edge late, and ``host_rst_n`` in
+       the command cycle of 6 CODE and 6 CONTROL packets, the command unit
+       seeing the strobe the same way; 27 core strobes watched
+     - no watched strobe changes between ``core_clk`` edges, equal dumps
+       on both channels and against sample_time, every command whole or
+       not at all
    * - power of three loads
      - standard-cell power in each window at the slow corner
      - idle 15%, four channels 60% of full load
