@@ -1046,8 +1046,8 @@ register, bank, buffer or link, or states that their order is free.
        symbol of a packet
      - The packet is executed whole or not at all.
    * - ``host_rst_n`` while a CODE packet is being written
-     - The order is free, and some of its words may be written. Sending the
-       packet again completes the load.
+     - The load completes, because the symbol buffer keeps the packet's
+       symbols until its words have been read.
    * - ``core_rst_n`` and a code write or BIST
      - Both stop. Code memory is undefined and ``CODE_VALID`` is 0.
    * - ``smp_rst_n`` while channels run
