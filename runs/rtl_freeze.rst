@@ -75,6 +75,15 @@ The changes below were made after the freeze, each for the reason given.
        _455_/GATE (sg13g2_slgcp_1) 10.29 10.77 -0.48 (VIOLATED)", the
        enable of the fine gate of those registers, from the bank reset hold
        through the arbiter
+   * - 76bcd7d
+     - the core takes ``smp_rst_n`` and ``host_rst_n`` through a two-flop
+       synchronizer on assertion as well as release, and clears the sample
+       and link registers synchronously, with synchronous clears of the
+       core-side FIFO pointers and the sample broadcast, ``rx_valid`` and
+       ``tx_ready`` held low while the flag is low
+     - sample and link registers cleared in mid-cycle fed registers that
+       only the core reset clears (runs/reset_domains.rst, design review
+       F-2); the reset domain script failed on the earlier RTL
 
 After both changes ``signoff run --only lock,design,bench`` passed 16 of 16
 bench items, and the model tests passed. Synthesis gives 77,147 cells and
