@@ -480,9 +480,12 @@ functional mode, where they are not timed.
 Resets and power-up
 ===================
 
-Each clock domain has its own active-low reset pin. A reset is asserted
-asynchronously and released through a two-flop synchronizer in every domain
-that it clears, so the pins need no timing against any clock. The pins are
+Each clock domain has its own active-low reset pin. ``core_rst_n`` is
+asserted asynchronously. ``smp_rst_n`` and ``host_rst_n`` are asserted
+asynchronously in their own domain, and the core takes them through a
+two-flop synchronizer, within six ``core_clk`` cycles. Every reset is
+released through a two-flop synchronizer in each domain that it clears, so
+the pins need no timing against any clock. The pins are
 listed below with their minimum length. Each minimum holds only while all
 three clocks run, because the clears behind each pin need clock edges in the
 slowest domain that the pin reaches.
@@ -511,15 +514,14 @@ slowest domain that the pin reaches.
      - all three
 
 At power-up the three reset pins must be held low until both supplies are
-within their range and all three clocks run, and then for at least 200 ns
-more. ``test_mode`` and ``scan_en`` must be held at 0 from power-up on. The
-pins may be released in any order. After the later of ``core_rst_n`` and
-``host_rst_n`` is released, ``host_rx_ready`` rises within 6 ``host_clk``
-cycles, and after at least 8 ``host_clk`` cycles a status packet with
-CORE_RESET set begins. Code memory is undefined after power-up, so every
-code must be loaded before a channel is started. A later reset of one
-domain alone has the effects given in the interface specification, section
-Resets.
+within their range and all three clocks run, and then for at least 200 ns more.
+``test_mode`` and ``scan_en`` must be held at 0 from power-up on. The pins may
+be released in any order. After the later of ``core_rst_n`` and ``host_rst_n``
+is released, ``host_rx_ready`` rises within 6 ``host_clk`` cycles, and after at
+least the first 8 rising edges of ``host_clk`` a status packet with CORE_RESET
+and LINK_RESET set begins. Code memory is undefined after power-up, so every
+code must be loaded before a channel is started. A later reset of one domain
+alone has the effects given in the interface specification, section Resets.
 
 Test modes
 ==========
