@@ -184,7 +184,7 @@ the RTL freeze) with its severity, its fix and the run that covers it.
      - At six channels four channels are two thirds of the engines, so four-channel power is at least 66.7% of full load whatever the idle share, against the 60% target.
      - high
      - Eight channels give 57.5% at a 15% idle share, so ``CHANNELS`` is 8 and the outline was derived again (a 2,312.64 x 2,313.36 um core in a 3,115 x 3,115 um die).
-     - power script of the three loads: closed, 57.1% measured on the first release run's final netlist (runs/release.rst), 57.9% on the second's (runs/release2.rst), 58.0% on the fifth's (runs/release5.rst), 58.7% on the sixth's (runs/release6.rst), 58.7% on the seventh's (runs/release7.rst), 59.4% on the eighth's (runs/release8.rst), where the balanced clock tree's added cells raised full-load power by 3.0 mW, 59.3% on the ninth's (runs/release9.rst), and 59.3% on the tenth's (runs/release10.rst)
+     - power script of the three loads: closed, 57.1% measured on the first release run's final netlist (runs/release.rst), 57.9% on the second's (runs/release2.rst), 58.0% on the fifth's (runs/release5.rst), 58.7% on the sixth's (runs/release6.rst), 58.7% on the seventh's (runs/release7.rst), 59.4% on the eighth's (runs/release8.rst), where the balanced clock tree's added cells raised full-load power by 3.0 mW, 59.3% on the ninth's (runs/release9.rst), 59.3% on the tenth's (runs/release10.rst), and 59.2% on the eleventh's (runs/release11.rst)
    * - R3-2
      - The interface said eight channels while the core was built with six, so a WRITE to channel 6 was accepted by one document and refused by the other.
      - medium
@@ -233,7 +233,7 @@ the RTL freeze) with its severity, its fix and the run that covers it.
    * - R4-3
      - A fine-gate enable taken from the grant at a gate near the root loses most of the insertion delay and misses by about 1.5 ns; the insertion check named only the SRAM clock pins.
      - medium
-     - The enable is the arbiter's winner (budget row added), and insertion is measured to every sink. The first routed layout's bank capture registers behind their fine gates reached 4.04 ns at the slow corner, so the core clock is now a designed tree of trunks, ribs and taps with the fine gates at their sinks and delay at early taps (runs/clock_tree.rst), with tap arrivals of 2.80 to 3.29 ns at the tree stage. Extracted, the first release run read 3.195 ns at the slow corner with 92 trunk nets open and no RC corners (runs/release.rst). With every trunk net whole and the slow corner at maximum RC, the second release run reads 3.990 ns at the slow corner, 2.745 ns typical and 1.976 ns fast, which misses 3.5 ns at the slow corner, with a spread below the taps of 1.317 ns against the 0.5 ns skew budget (runs/release2.rst). Its latest sinks sat behind clock wires that went round bank 7; with no clock wire across an SRAM (runs/clock_tree.rst, Clock tree clear of the SRAMs) the third release run reads 3.479 ns at the slow corner, 2.276 ns typical and 1.570 ns fast, which meets 3.5 ns by 21 ps; the spread of 0.711 ns stays open (runs/release3.rst). The fifth release run reads 3.362 ns at the slow corner with a spread of 0.644 ns (runs/release5.rst), and the sixth 3.457 ns, 2.289 ns typical and 1.596 ns fast, with a spread of 0.717 ns, and sign-off's slack passes on every enable (runs/release6.rst). The seventh reads 3.374 ns at the slow corner, 2.217 ns typical and 1.526 ns fast, with a spread of 0.611 ns, and ends in SIGNOFF PASS (runs/release7.rst). With the walk-down balance and an SRAM lead of 0.05 ns (runs/clock_tree.rst, Seventh attempt) the eighth reads 3.381 ns at the slow corner, 2.220 ns typical and 1.526 ns fast, with a spread of 0.381 ns, within the 0.5 ns budget, and ends in SIGNOFF PASS with every project script passing (runs/release8.rst). The ninth, with the same tree stage, reads 3.478 ns at the slow corner, 2.299 ns typical and 1.593 ns fast, with a spread of 0.470 ns, since the routed wire into the first delay cell of the latest tap branch came out slower, and ends in SIGNOFF PASS with every project script passing (runs/release9.rst). The tenth, with weak drivers sized at the tree stage and the same tree balance, reads 3.442 ns at the slow corner, 2.259 ns typical and 1.559 ns fast, with a spread of 0.423 ns, and ends in SIGNOFF PASS with every project script passing (runs/release10.rst).
+     - The enable is the arbiter's winner (budget row added), and insertion is measured to every sink. The first routed layout's bank capture registers behind their fine gates reached 4.04 ns at the slow corner, so the core clock is now a designed tree of trunks, ribs and taps with the fine gates at their sinks and delay at early taps (runs/clock_tree.rst), with tap arrivals of 2.80 to 3.29 ns at the tree stage. Extracted, the first release run read 3.195 ns at the slow corner with 92 trunk nets open and no RC corners (runs/release.rst). With every trunk net whole and the slow corner at maximum RC, the second release run reads 3.990 ns at the slow corner, 2.745 ns typical and 1.976 ns fast, which misses 3.5 ns at the slow corner, with a spread below the taps of 1.317 ns against the 0.5 ns skew budget (runs/release2.rst). Its latest sinks sat behind clock wires that went round bank 7; with no clock wire across an SRAM (runs/clock_tree.rst, Clock tree clear of the SRAMs) the third release run reads 3.479 ns at the slow corner, 2.276 ns typical and 1.570 ns fast, which meets 3.5 ns by 21 ps; the spread of 0.711 ns stays open (runs/release3.rst). The fifth release run reads 3.362 ns at the slow corner with a spread of 0.644 ns (runs/release5.rst), and the sixth 3.457 ns, 2.289 ns typical and 1.596 ns fast, with a spread of 0.717 ns, and sign-off's slack passes on every enable (runs/release6.rst). The seventh reads 3.374 ns at the slow corner, 2.217 ns typical and 1.526 ns fast, with a spread of 0.611 ns, and ends in SIGNOFF PASS (runs/release7.rst). With the walk-down balance and an SRAM lead of 0.05 ns (runs/clock_tree.rst, Seventh attempt) the eighth reads 3.381 ns at the slow corner, 2.220 ns typical and 1.526 ns fast, with a spread of 0.381 ns, within the 0.5 ns budget, and ends in SIGNOFF PASS with every project script passing (runs/release8.rst). The ninth, with the same tree stage, reads 3.478 ns at the slow corner, 2.299 ns typical and 1.593 ns fast, with a spread of 0.470 ns, since the routed wire into the first delay cell of the latest tap branch came out slower, and ends in SIGNOFF PASS with every project script passing (runs/release9.rst). The tenth, with weak drivers sized at the tree stage and the same tree balance, reads 3.442 ns at the slow corner, 2.259 ns typical and 1.559 ns fast, with a spread of 0.423 ns, and ends in SIGNOFF PASS with every project script passing (runs/release10.rst). The eleventh, with the pin pass at the tree stage and the same tree balance, reads 3.318 ns at the slow corner, 2.163 ns typical and 1.506 ns fast, with a spread of 0.319 ns, and ends in SIGNOFF PASS with every project script passing (runs/release11.rst).
      - clock insertion script (insertion within 3.5 ns and spread within 0.5 ns: passes), sign-off ``slack`` on the enables (passes)
    * - R4-4
      - A ``host_rst_n`` after a packet's last byte entered the transmit FIFO cuts a packet whose dump buffer is already released, so it is not sent again, while the interface said that it is.

@@ -424,8 +424,8 @@ OCV and at the fast corner, with an ``sg13g2_buf_4`` driving every input and
 10 pF on every output. The constraint of each interface and its worst slack
 are listed below, setup at the slow corner and hold at the fast corner. The
 slacks come from the port slack script (``make port-slack``) run on the
-tenth release run's final database with each corner's extraction at its RC
-corner (Tenth release run).
+eleventh release run's final database with each corner's extraction at its
+RC corner (Eleventh release run).
 
 .. list-table::
    :header-rows: 1
@@ -441,38 +441,38 @@ corner (Tenth release run).
      - ``smp_i[1:0]``, ``smp_q[1:0]``
      - ``smp_clk`` rising
      - input delay 0 ns min, 11.0 ns max
-     - 10.118
-     - 0.168
+     - 10.398
+     - 0.271
    * - host receive
      - ``host_rx_valid``, ``host_rx_data[1:0]``
      - ``host_clk`` rising
      - input delay 0 ns min, 9.0 ns max
-     - 8.211
-     - 0.106
+     - 8.066
+     - 0.230
    * - host transmit
      - ``host_tx_valid``, ``host_tx_data[3:0]``, ``host_rx_ready``
      - ``host_tx_clk`` rising
      - output delay 0 ns min, 8.0 ns max
-     - 7.420
-     - 0.057
+     - 7.863
+     - 0.021
    * - resets
      - ``core_rst_n``, ``smp_rst_n``, ``host_rst_n``
      - asynchronous
      - 8.695 ns maximum delay to the first synchronizer stage, no hold
-     - 1.896
+     - 2.584
      - none
    * - scan inputs, shift and capture
      - ``scan_in[2:0]``, ``scan_en``, ``test_mode``, the reset pins
      - ``core_clk`` rising, 40 ns
      - input delay 0 ns min, 10.0 ns max
-     - 22.767
-     - 0.119
+     - 21.283
+     - 0.132
    * - scan outputs, shift and capture
      - ``scan_out[2:0]``
      - ``core_clk`` rising, 40 ns
      - output delay 0 ns min, 10.0 ns max
-     - 20.934
-     - 2.908
+     - 20.687
+     - 2.826
 
 ``test_mode`` is static in every mode, and the scan pins carry no data in
 functional mode, where they are not timed.
@@ -623,9 +623,9 @@ The SRAM figures rest on the kit's SRAM Liberty at the slow corner, and the
 pads' own current, which enters and leaves at their own pads, is left out of
 the drop.
 
-The figures below come from the power and IR scripts run on the tenth
+The figures below come from the power and IR scripts run on the eleventh
 release run's final netlist with the slow-corner extraction at maximum RC
-(Tenth release run). Power is in mW, and the ratio is the standard cells'
+(Eleventh release run). Power is in mW, and the ratio is the standard cells'
 power over their full-load power.
 
 .. list-table::
@@ -640,33 +640,33 @@ power over their full-load power.
      - VDD drop
      - VSS drop
    * - full load
-     - 39.53
+     - 39.25
      - 0.025
-     - 8.40
+     - 8.41
      - 100%
-     - 10.79 mV (1.00%)
-     - 4.76 mV (0.44%)
+     - 9.60 mV (0.89%)
+     - 3.91 mV (0.36%)
    * - four channels
-     - 23.46
+     - 23.25
      - 0.024
      - 7.39
-     - 59.3% (60% max)
-     - 6.51 mV (0.60%)
-     - 3.62 mV (0.34%)
+     - 59.2% (60% max)
+     - 6.48 mV (0.60%)
+     - 2.98 mV (0.28%)
    * - idle
-     - 3.78
+     - 3.90
      - 0.024
      - 6.38
-     - 9.6% (15% max)
-     - 1.42 mV (0.13%)
-     - 1.29 mV (0.12%)
+     - 9.9% (15% max)
+     - 1.55 mV (0.14%)
+     - 1.62 mV (0.15%)
    * - 1.25 x full load
      -
      -
      -
      -
-     - 13.49 mV (1.25%)
-     - 5.96 mV (0.55%)
+     - 12.00 mV (1.11%)
+     - 4.89 mV (0.45%)
 
 Both rails stay within 2% at 1.25 times full-load power. The SRAM power is
 small because each bank is enabled only in the cycles that read or write it.
@@ -735,13 +735,13 @@ views.
 Limitations and open items
 ==========================
 
-The tenth release run (Tenth release run) ends in ``SIGNOFF PASS``, and
-every project script passes. Setup and hold are met in every mode and at every corner.
+The eleventh release run (Eleventh release run) ends in ``SIGNOFF PASS``,
+and every project script passes. Setup and hold are met in every mode and at every corner.
 Electrical (slew, capacitance and fanout), clocks (clock slew and port
 skew), routing, DRC, LVS, parasitics and IR pass. The core clock insertion
-is 3.442 ns at the slow corner with maximum RC (2.259 ns typical, 1.559 ns
+is 3.318 ns at the slow corner with maximum RC (2.163 ns typical, 1.506 ns
 fast), within the specification's 3.5 ns, and the arrivals below the taps
-spread over 0.423 ns (0.328 ns typical, 0.265 ns fast), within the 0.5 ns
+spread over 0.319 ns (0.238 ns typical, 0.205 ns fast), within the 0.5 ns
 skew budget. Three items concern the margins inside the part, and none
 changes the port timing above:
 
@@ -753,15 +753,15 @@ changes the port timing above:
      - Figure
      - Effect on the receiving chip
    * - core clock insertion
-     - 3.442 ns at the slow corner against 3.5 ns
-     - met, with 58 ps of margin; the port timing above already includes
+     - 3.318 ns at the slow corner against 3.5 ns
+     - met, with 182 ps of margin; the port timing above already includes
        the insertion
    * - four-channel power share
-     - 59.3% of full load against the 60% target
-     - met, with 0.7 points of margin
-   * - setup on the routed layout before the ECO
-     - -0.068 ns on one channel path, met by the ECO (+0.125 ns at
-       sign-off)
+     - 59.2% of full load against the 60% target
+     - met, with 0.8 points of margin
+   * - hold on the routed layout before the ECO
+     - -0.183 ns at the fast corner (setup before the ECO +0.843 ns),
+       met by the ECO's 356 hold buffers (+0.021 ns at sign-off)
      - none: the hand-off layout is the ECO's
 
 Two mutants survive in the verification (a stuck receive flag that only

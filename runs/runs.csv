@@ -67,3 +67,5 @@ release10-route,23521ad,detailed route,8,,-0.068,-0.068,-0.086,0,0,,,"ECO's befo
 trial-weak-paths-2p0,23521ad,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=12 with WEAK_DRIVER_SLACK 2.0 and register outputs read, on a copy of the tenth release run's build up to placement: 187 weak drivers resized (30 registers), 285 hold buffers; _1539_ left 1x; worst into sec_chip_held +1.323 ns (channel 7), channel 2 +1.396 ns; detailed route stopped at 38 min, superseded by the pin trial (runs/setup_before_eco.rst)"
 trial-weak-pins,23521ad,global route,8,,0.765,0.0,,0,,,,"make groute THREADS=12 with size_weak_driver_pins at 2.0 ns (every drive 1 or 2 output pin under that slack with a stage of 0.35 ns or more, registers included), on a copy of the tenth release run's build up to placement: 124 resized (43 registers), 286 hold buffers; worst into sec_chip_held +1.440 ns (channel 2); worst setup +0.765 ns, SRAM read capture (runs/setup_before_eco.rst)"
 release10,23521ad,final,8,101868,0.125,0.0,0.033,0,0,,52.06,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (4 h 22 min 52 s): SIGNOFF PASS (29 passed), make exit 0; insertion 3.442/2.259/1.559 ns; spread 0.423/0.328/0.265 ns; setup before the ECO -0.068 ns; hold buffers 698; power 39.530/23.460 (59.3%)/3.779 (9.6%) mW"
+release11-route,e416f8a,detailed route,8,,0.843,0.0,-0.183,0,0,,,"ECO's before figures at sign-off's RC corners: slow setup +0.843 ns (TNS 0), fast hold -0.183 ns (TNS -0.476), slow hold -0.052 ns; spread below the taps 0.343 ns; 0 markers, 0 antenna nets; 59 min 39 s on twelve threads; tree stage pin pass at 2.0 ns resized 225 cells, 510 hold buffers; global route 9.43 m, no overflow (runs/release11.rst)"
+release11,e416f8a,final,8,101699,0.726,0.0,0.021,0,0,,52.09,"one make signoff SIGNOFF_FLAGS=--record THREADS=12 on an empty build (3 h 30 min 37 s): SIGNOFF PASS (28 passed, lock not applicable in the clone and passed on its own afterwards), make exit 0; insertion 3.318/2.163/1.506 ns; spread 0.319/0.238/0.205 ns; setup before the ECO +0.843 ns; hold buffers 866; power 39.250/23.250 (59.2%)/3.904 (9.9%) mW; reset domain change of 76bcd7d"

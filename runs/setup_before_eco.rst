@@ -384,12 +384,23 @@ ECO and no sign-off.
 Status
 ------
 
-Setup before the ECO is **not met** by a release run: -0.068 ns at the slow
-corner on one endpoint in the tenth release run (-0.095 ns in the ninth,
+Setup before the ECO is **met** by the eleventh release run
+(runs/release11.rst, commit e416f8a), the first release run with the pin
+pass at 2.0 ns: +0.843 ns at the slow corner on the routed database, TNS
+0, in the ECO's report at sign-off's RC corners. The pass resized 225
+cells at the tree stage, and the margin repair after it found no endpoint
+under its 0.8 ns margin. The ECO had no setup path to repair and no weak
+driver to size, and setup stood at +0.726 ns after it.
+
+Before that, setup before the ECO missed in every release run: -0.068 ns
+at the slow corner on one endpoint in the tenth (-0.095 ns in the ninth,
 -0.672 ns in the eighth). Each run's miss was a different 1x gate on a
 long wire on channel 2's way into ``sec_chip_held``, and each time the
-tree-stage pass or repair left it at placement parasitics. The pin trial
-reaches such gates wherever their path stands under 2.0 ns.
-The flow after commit 23521ad runs the pin pass at 2.0 ns
-(``flow/config.mk``, ``flow/scripts/post_cts.tcl``); no release run has
-used it yet. The path procedure that the ECO uses is unchanged.
+tree-stage pass or repair left it at placement parasitics.
+
+Hold before the ECO was -0.183 ns at the fast corner with TNS -0.476 ns
+in the eleventh run (tenth: -0.086 ns, TNS -4.917 ns), with 866 hold
+buffers in all (510 at the tree stage, 356 in the ECO), against 698.
+Whether the pass's larger drivers caused the rise in hold buffers was not
+traced. One run does not show how much margin the pass leaves on another
+route; the path procedure that the ECO uses is unchanged.

@@ -11,52 +11,61 @@ chip and receives one measurement packet per code period. The core runs at
 
 ![Placed cells and macros of the hand-off layout](runs/layout.png)
 
-The picture shows the tenth release run's placed cells by unit. The
+The picture shows the eleventh release run's placed cells by unit. The
 eight channel engines have their own colours, code fetch is brown, the
 packet unit olive, and the clock tree, BIST and other shared logic grey.
 The nine SRAMs sit in the north, inside the pad ring. The supply grid and
-the fill are left out (`make picture`). The brown clusters at the channel
-mouths are the SRAM input trees.
+the fill are left out (`make picture`, run afterwards in the run's clone).
+The brown clusters at the channel mouths are the SRAM input trees.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that gave it. The release figures come from the tenth
-release run (`runs/release10.rst`). It was one `make signoff
-SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit 23521ad on an
-empty build folder, started at 03:50:25 UTC. Sign-off's verdict:
+figure and the run that gave it. The release figures come from the eleventh
+release run (`runs/release11.rst`). It was one `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` in a fresh clone of commit e416f8a on an
+empty build folder, started at 18:55:55 UTC. Sign-off's verdict:
 
-    SIGNOFF PASS sundowner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sundowner: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-`make signoff` exited with status 0 after 4 h 22 min 52 s: sign-off passed
+`make signoff` exited with status 0 after 3 h 30 min 37 s: sign-off passed
 and every project script passed. `--record` wrote the run's figures into
-`runs/signoff.csv`.
+`runs/signoff.csv`. The lock check had no lock beside the clone to compare
+and was not applicable in the run; run afterwards in the same clone with
+the lock beside it (`signoff run signoff/sundowner.toml --only lock`), it
+passed 2 of 2 items.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.125 ns slow, +2.513 typical, +3.046 fast; shift and capture +1.716 slow (TNS 0 everywhere); before the ECO -0.068 ns slow on one endpoint (channel 2 `sec_index` to `sec_chip_held`) | tenth release, `signoff` slack and ECO report |
-| hold, every mode and corner | >= 0 | met: func +0.238 ns slow, +0.134 typical, +0.033 fast; shift +0.053 and capture +0.052 fast | tenth release, `signoff` slack |
-| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | tenth release, `signoff` electrical |
-| clock slew at the typical corner | <= 150 ps | met: 77.3 ps, clocks 21 of 21 items | tenth release, `signoff` clocks |
-| port skew | <= 1.2 ns | met: 0.399 ns | tenth release, `signoff` clocks |
-| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.057 ns (host transmit, fast), worst setup +1.896 ns (resets, slow) | tenth release, port slack script (`make port-slack`, run afterwards in the same clone) |
-| core clock insertion from the pad | <= 3.5 ns | 3.442 ns slow (maximum RC), 2.259 ns typical, 1.559 ns fast, extracted, every mode: met, 58 ps under (3.478 ns in the ninth run) | tenth release, clock insertion script |
-| arrival spread below the taps | 0.5 ns skew budget | 0.423 ns slow, 0.328 typical, 0.265 fast, every mode: met (0.470 ns slow in the ninth run) | tenth release, clock insertion script |
-| idle standard-cell power | <= 15% of full load | 9.6% (3.779 of 39.530 mW) | tenth release, power script |
-| four-channel standard-cell power | <= 60% of full load | 59.3% (23.460 of 39.530 mW) | tenth release, power script |
-| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.25%, VSS 0.55% at the pads; `signoff` ir passes (5.29 mV, 0.49%) | tenth release, IR script and `signoff` ir |
-| flops behind clock gates | >= 95% | 97.82% | tenth release, gated-flop script |
-| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | tenth release, own scripts |
-| TopMetal2 spacing (TM2.bR) | none | 0 | tenth release |
-| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | tenth release, power script's bench run |
-| starting core utilization | 52% | 52.06% at floorplan | tenth release, utilization script |
-| global route | no overflow | none (9.52 m of wire) | tenth release, global route |
-| detailed route | no marker | 0 at the routing stage (1 h 14 min on twelve threads) and after the ECO | tenth release, routing stage, ECO and `signoff` routing (5 of 5) |
-| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | tenth release, `signoff` drc and lvs |
-| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | tenth release, `signoff` mutants |
-| RTL coverage | 90% lines and branches | 99.81% lines, 99.83% branches | tenth release, `signoff` coverage |
-| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | tenth release, `signoff` goals |
+| core clock, every mode and corner | 8.695 ns, WNS >= 0 | met: slack passes 63 of 63 items; func +0.726 ns slow, +2.427 typical, +2.955 fast; shift and capture +1.763 slow (TNS 0 everywhere); before the ECO +0.843 ns slow, TNS 0 | eleventh release, `signoff` slack and ECO report |
+| hold, every mode and corner | >= 0 | met: func +0.199 ns slow, +0.125 typical, +0.021 fast (output `host_tx_valid`; +0.052 inside the core); shift and capture +0.052 fast | eleventh release, `signoff` slack |
+| slew, capacitance, fanout | no miss | met: electrical 28 of 28 items | eleventh release, `signoff` electrical |
+| clock slew at the typical corner | <= 150 ps | met: 117.2 ps, clocks 21 of 21 items | eleventh release, `signoff` clocks |
+| port skew | <= 1.2 ns | met: 0.372 ns | eleventh release, `signoff` clocks |
+| port timing at the pins | WNS >= 0 in every mode | met on every interface; worst hold +0.021 ns (host transmit, fast), worst setup +2.584 ns (resets, slow) | eleventh release, port slack script (`make port-slack`, run afterwards in the same clone) |
+| core clock insertion from the pad | <= 3.5 ns | 3.318 ns slow (maximum RC), 2.163 ns typical, 1.506 ns fast, extracted, every mode: met, 182 ps under (3.442 ns in the tenth run) | eleventh release, clock insertion script |
+| arrival spread below the taps | 0.5 ns skew budget | 0.319 ns slow, 0.238 typical, 0.205 fast, every mode: met (0.423 ns slow in the tenth run) | eleventh release, clock insertion script |
+| idle standard-cell power | <= 15% of full load | 9.9% (3.904 of 39.250 mW) | eleventh release, power script |
+| four-channel standard-cell power | <= 60% of full load | 59.2% (23.250 of 39.250 mW) | eleventh release, power script |
+| static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.11%, VSS 0.45% at the pads; `signoff` ir passes (5.11 mV, 0.47%) | eleventh release, IR script and `signoff` ir |
+| flops behind clock gates | >= 95% | 97.82% (12,988 of 13,278) | eleventh release, gated-flop script |
+| memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | eleventh release, own scripts |
+| resets split no sample and no command | pass | pass on the RTL: 12 sample resets across a core cycle, 6 CODE and 6 CONTROL host resets, 0 failures; the asynchronous clears fail it (155 failures) | eleventh release, reset domain script and its self-test |
+| TopMetal2 spacing (TM2.bR) | none | 0 | eleventh release |
+| per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | eleventh release, power script's bench run |
+| starting core utilization | 52% | 52.09% at floorplan | eleventh release, utilization script |
+| global route | no overflow | none (9.43 m of wire) | eleventh release, global route |
+| detailed route | no marker | 0 at the routing stage (59 min 39 s on twelve threads) and after the ECO | eleventh release, routing stage, ECO and `signoff` routing (5 of 5) |
+| DRC and LVS | clean | DRC passes (3 of 3); LVS passes (21 of 21 items) | eleventh release, `signoff` drc and lvs |
+| mutants caught | 26 of 30, 14 of 20 control | passes (93.3% and 90.0%) with four survivors, each in `signoff/pending` | eleventh release, `signoff` mutants |
+| RTL coverage | 90% lines and branches | 99.82% lines, 99.84% branches | eleventh release, `signoff` coverage |
+| die area | <= 9,703,225 um2 | 9,703,225 um2 (3,115 x 3,115 um) | eleventh release, `signoff` goals |
 
+The tenth release run (`runs/release10.rst`, commit 23521ad) ended in
+`SIGNOFF PASS` with `make signoff` exiting 0 (4 h 22 min 52 s), with an
+insertion of 3.442 ns, a spread of 0.423 ns and setup before the ECO of
+-0.068 ns; its RTL clears feed registers from the sample and link resets
+asynchronously (`runs/reset_domains.rst`).
 The ninth release run (`runs/release9.rst`, commit b2ed639) ended in
 `SIGNOFF PASS` with `make signoff` exiting 0 (4 h 18 min 10 s), with an
 insertion of 3.478 ns, a spread of 0.470 ns and setup before the ECO of
@@ -118,11 +127,14 @@ Yosys, Verilator, Icarus Verilog and KLayout. Only `SIGNOFF PASS` from
 
 ## Status
 
-RTL: the freeze of commit 3d9ee40 with three recorded changes (bit 0 of the
+RTL: the freeze of commit 3d9ee40 with four recorded changes (bit 0 of the
 wipe-off registers is a constant, a stop at a commit epoch keeps the
-staged set, and, after the fifth release run, the bank register enables
-ahead of the arbiter), `runs/rtl_freeze.rst`. Outline: a core of 2,312.64 x 2,313.36 um
-and a die of 3,115 x 3,115 um (9.70 mm2).
+staged set, after the fifth release run the bank register enables ahead
+of the arbiter, and at commit 76bcd7d the reset domains: every
+core-clocked register that the sample or link reset cleared now takes the
+core reset and is cleared on a clock edge while a synchronized open flag
+is low), `runs/rtl_freeze.rst`, `runs/reset_domains.rst`. Outline: a
+core of 2,312.64 x 2,313.36 um and a die of 3,115 x 3,115 um (9.70 mm2).
 
 Closed since the first full pass:
 
@@ -148,8 +160,8 @@ Closed since the first full pass:
 - `make signoff` runs from a clean checkout, with the hand-off views, their
   manifest, the three-load power and IR script and the integration datasheet
   (doc/integration.rst).
-- CI (`bash .ci/run`) passed in 11 min 30 s in a fresh clone with an empty
-  HOME at commit ec10c8f.
+- CI (`bash .ci/run`) passed in 13 min 49 s in a fresh clone with an empty
+  HOME at commit e416f8a.
 
 Closed by the third release run:
 
@@ -247,42 +259,57 @@ Closed by the tenth release run (`runs/release10.rst`, commit 23521ad):
   ninth run); spread 0.423 ns.
 - `runs/signoff.csv` holds the tenth run's figures, written by `--record`.
 
+Closed by the eleventh release run (`runs/release11.rst`, commit e416f8a):
+
+- Setup before the ECO: +0.843 ns at the slow corner on the routed
+  database, TNS 0 (-0.068 ns in the tenth run). The tree stage's pass over
+  every weak output pin under 2.0 ns, registers included
+  (`size_weak_driver_pins`), resized 225 cells, and the margin repair
+  found no endpoint under its margin (`runs/setup_before_eco.rst`).
+- Reset domains: a sample or link reset no longer clears a strobe that
+  core-reset registers read between clock edges (`runs/reset_domains.rst`).
+  The reset domain simulation passes on the RTL and its self-test fails on
+  the asynchronous clears; sign-off's crossings, equivalence, gate-level
+  and RTL groups pass on the changed design.
+- Insertion 3.318 ns at the slow corner, 182 ps under 3.5 ns (58 ps in the
+  tenth run); spread 0.319 ns.
+- `make signoff` passes as a whole from one run on a clean checkout
+  (exit status 0, 3 h 30 min 37 s), with setup +0.726 ns at the slow
+  corner after the ECO.
+- `runs/signoff.csv` holds the eleventh run's figures, written by `--record`.
+
 Open:
 
-- Setup before the ECO: -0.068 ns at the slow corner on the routed
-  database, on one endpoint, channel 2's `sec_chip_held` (-0.095 ns in the
-  ninth run, -0.672 ns in the eighth), against the demand of WNS >= 0
-  before the ECO. The path runs from the code NCO's `sec_index` through
-  `u_code/_1539_`, a 1x `nor3` 464 um from its far load, which the router
-  laid as 683 um of wire; it stood at +1.677 ns at the tree stage and
-  +0.734 ns at global route. The tree-stage pass did not reach it: its
-  path was over the 1.3 ns slack and not among the endpoint's five worst
-  paths, and register outputs were not read. The ECO met it in one round
-  (`runs/setup_before_eco.rst`). A pass that reads every weak output pin
-  under 2.0 ns, registers included (`size_weak_driver_pins`), resized
-  124 cells and gave every `sec_chip_held` path +1.440 ns or more at
-  global route in a trial. The flow after commit 23521ad runs it at
-  2.0 ns in place of the path pass; no release run has used it yet.
-- Hold before the ECO: -0.086 ns at the fast corner with TNS -4.917 ns
-  (the ninth run: -0.172 ns, TNS -1.274 ns); the ECO meets it with 413
-  hold buffers, 698 in all (636 in the ninth run).
-- Insertion margin: 3.442 ns at the slow corner is 58 ps under 3.5 ns, not
-  the 0.2 ns aimed at; the latest sinks are the packet unit's command
-  registers, as in the eighth and ninth runs.
-- Four-channel standard-cell power: 59.3% of full load, 0.7 points under
+- Hold before the ECO: -0.183 ns at the fast corner with TNS -0.476 ns,
+  and -0.052 ns at the slow corner (the tenth run: -0.086 ns fast, TNS
+  -4.917 ns); the ECO meets it with 356 hold buffers, 866 in all (698 in
+  the tenth run). The tree stage needed 510 hold buffers (285 in the
+  tenth run); whether the pin pass's larger drivers caused the rise was
+  not traced.
+- Insertion margin: 3.318 ns at the slow corner is 182 ps under 3.5 ns,
+  not the 0.2 ns aimed at; the latest sink is the host receive FIFO's
+  `read_gray[0]`.
+- Four-channel standard-cell power: 59.2% of full load, 0.8 points under
   the 60% limit.
 - The project's clock slew script finds no clock-path slew limit in the
-  SDC and judges nothing; it reports the worst clock-network pin (266 ps
-  at the typical corner, at a trunk buffer's input, `clktrunk40754/A`;
-  339 ps at the slow corner, at the `smp_clk` pad's core-side output). Sign-off's clocks group judges the register clock pins at
-  150 ps.
+  SDC and judges nothing; it reports the worst clock-network pin (300 ps
+  at the typical corner, at a trunk buffer's input, `clktrunk40683/A`;
+  362 ps at the slow corner). Sign-off's clocks group judges the register
+  clock pins at 150 ps.
 - Surviving mutants, with their reasons (`signoff/pending`); control mutant
   103 is equivalent by sign-off's own proof, which needs 39 s of CPU at the
   current RTL against its limit of 25 s.
+- The reset domain simulation has no layout delays: it models the late
+  arrival of a clear by giving one channel and the command unit a copy of
+  their strobes one edge late, and it runs on the RTL only, not on the
+  final netlist. Its CONTROL check was never seen to fail, since the
+  earlier RTL also executed every CONTROL write whole
+  (`runs/reset_domains.rst`, Not checked).
+- The lock check was not applicable inside the release run, whose clone had
+  no lock beside it; it passed when run on its own afterwards in the same
+  clone.
 
-Figures in this README come from the tenth release run at commit 23521ad
-unless a row names another run. The commits after 23521ad change records
-and documents, and replace the tree stage's path pass by the pin pass at
-2.0 ns (`flow/scripts/weak_drivers.tcl`, `size_weak_driver_pins`), judged
-on a trial (`runs/setup_before_eco.rst`). No run has rebuilt the layout
-at HEAD.
+Figures in this README come from the eleventh release run at commit
+e416f8a unless a row names another run. The commits after e416f8a change
+records and documents only; no RTL, constraint, flow or script file has
+changed since.
