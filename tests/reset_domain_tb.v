@@ -18,6 +18,9 @@ module reset_domain_tb;
     localparam integer SEED_OLD      = 2;
     localparam integer DUMP_MAX      = 256;
     localparam integer FAIL_LINES    = 4;
+    localparam integer PRIOR_CHANNEL = 5;
+    localparam [7:0]   PRIOR_INDEX   = 8'h05;
+    localparam [31:0]  PRIOR_DATA    = 32'h3C5A9601;
 
     `include "chip_harness.vh"
 
@@ -173,6 +176,149 @@ module reset_domain_tb;
             #0.001;
             skew_command         = dut.u_core.u_packet_unit.command_valid;
             skew_command_pending = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Register snapshot
+    // ------------------------------------------------------------------
+
+    localparam integer REG_FIELDS       = 20;
+    localparam integer UNIT_FIELDS      = 4;
+    localparam integer FIELD_FRAC       = 8;
+    localparam integer FIELD_ON         = 14;
+    localparam integer FIELD_ON_DELAYED = 15;
+
+    string      reg_names   [0:REG_FIELDS-1];
+    string      unit_names  [0:UNIT_FIELDS-1];
+    wire [31:0] reg_live    [0:7][0:REG_FIELDS-1];
+    wire [31:0] unit_live   [0:UNIT_FIELDS-1];
+    reg  [31:0] reg_before  [0:7][0:REG_FIELDS-1];
+    reg  [31:0] unit_before [0:UNIT_FIELDS-1];
+
+    genvar g;
+
+    `define REG_FIELD(INDEX, NAME) \
+        initial reg_names[INDEX] = `"NAME`"; \
+        for (g = 0; g < 8; g = g + 1) begin : g_``NAME \
+            assign reg_live[g][INDEX] = dut.u_core.g_channel[g].u_channel.u_regs.NAME; \
+        end
+
+    `define UNIT_FIELD(INDEX, NAME) \
+        initial unit_names[INDEX] = `"NAME`"; \
+        assign unit_live[INDEX] = dut.u_core.u_packet_unit.u_command.NAME;
+
+    `REG_FIELD(0,  staged_freq)
+    `REG_FIELD(1,  staged_rate)
+    `REG_FIELD(2,  staged_spacing)
+    `REG_FIELD(3,  carrier_freq)
+    `REG_FIELD(4,  code_rate)
+    `REG_FIELD(5,  spacing)
+    `REG_FIELD(6,  carrier_phase)
+    `REG_FIELD(7,  code_phase)
+    `REG_FIELD(8,  code_frac)
+    `REG_FIELD(9,  length_last)
+    `REG_FIELD(10, slot)
+    `REG_FIELD(11, sec_on)
+    `REG_FIELD(12, sec_last)
+    `REG_FIELD(13, sec_phase)
+    `REG_FIELD(14, on)
+    `REG_FIELD(15, on_delayed)
+    `REG_FIELD(16, write_mark)
+    `REG_FIELD(17, load_mark)
+    `REG_FIELD(18, commit_set)
+    `REG_FIELD(19, commit_done)
+
+    `UNIT_FIELD(0, write_phase)
+    `UNIT_FIELD(1, write_channel)
+    `UNIT_FIELD(2, cfg_addr)
+    `UNIT_FIELD(3, cfg_data)
+
+    task take_snapshot;
+        integer channel;
+        integer f;
+        begin
+            for (channel = 0; channel < 8; channel = channel + 1) begin
+                for (f = 0; f < REG_FIELDS; f = f + 1) begin
+                    reg_before[channel][f] = reg_live[channel][f];
+                end
+            end
+            for (f = 0; f < UNIT_FIELDS; f = f + 1) begin
+                unit_before[f] = unit_live[f];
+            end
+        end
+    endtask
+
+    // Command unit after CONTROL ON = 1 to channel 2
+    function [31:0] unit_written;
+        input integer field;
+        case (field)
+            0       : unit_written = 32'd0;
+            1       : unit_written = 32'd2;
+            2       : unit_written = CONTROL;
+            default : unit_written = 32'd1;
+        endcase
+    endfunction
+
+    // Every difference from the snapshot other than the trial's own write
+    task check_snapshot;
+        input  integer trial;
+        input          executed;
+        output integer faults;
+        integer        channel;
+        integer        f;
+        reg    [31:0]  expected;
+        begin
+            faults = 0;
+            for (channel = 0; channel < 8; channel = channel + 1) begin
+                for (f = 0; f < REG_FIELDS; f = f + 1) begin
+                    expected = reg_before[channel][f];
+                    if (executed && channel == 2 && (f == FIELD_ON || f == FIELD_ON_DELAYED)) begin
+                        expected = 32'd1;
+                    end
+                    if (reg_live[channel][f] !== expected) begin
+                        faults = faults + 1;
+                        failure($sformatf("write trial %0d: channel %0d %0s went from %h to %h, expected %h", trial,
+                                          channel, reg_names[f], reg_before[channel][f], reg_live[channel][f],
+                                          expected));
+                    end
+                end
+            end
+            for (f = 0; f < UNIT_FIELDS; f = f + 1) begin
+                expected = executed ? unit_written(f) : unit_before[f];
+                if (unit_live[f] !== expected) begin
+                    faults = faults + 1;
+                    failure($sformatf("write trial %0d: command unit %0s went from %h to %h, expected %h", trial,
+                                      unit_names[f], unit_before[f], unit_live[f], expected));
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register writes during a trial
+    // ------------------------------------------------------------------
+
+    reg     write_watch;
+    integer write_trial;
+    integer writes_seen;
+    integer writes_foreign;
+
+    initial begin
+        write_watch = 1'b0;
+    end
+
+    // cfg_addr and cfg_data hold from the accepting edge, one cycle
+    // before cfg_wr rises, so they are read when cfg_wr changes.
+    always @(dut.u_core.cfg_wr) begin
+        if (write_watch && dut.u_core.cfg_wr != 8'h00) begin
+            writes_seen = writes_seen + 1;
+            if (dut.u_core.cfg_wr !== 8'h04 || dut.u_core.cfg_addr !== CONTROL
+                    || dut.u_core.cfg_data !== 32'h00000001) begin
+                writes_foreign = writes_foreign + 1;
+                failure($sformatf("write trial %0d: cfg_wr %b wrote register %h with %h, not CONTROL 1 of channel 2",
+                                  write_trial, dut.u_core.cfg_wr, dut.u_core.cfg_addr, dut.u_core.cfg_data));
+            end
         end
     end
 
@@ -437,6 +583,7 @@ module reset_domain_tb;
     integer code_part;
     integer write_whole;
     integer write_none;
+    integer write_part;
     integer smp_resets;
     integer smp_checked;
     integer pair_faults;
@@ -551,22 +698,63 @@ module reset_domain_tb;
         end
     endtask
 
-    // CONTROL with ON = 1 to channel 2, which then runs or stays off
+    // CONTROL with ON = 1 to channel 2, which then runs or stays off.
+    // Each trial follows a write of CODE_FRAC to channel 5 with bit 0
+    // set. A trial write that mixes any of that write's channel, index
+    // or data with its own then changes a register, and one that repeats
+    // that write whole is seen by the write monitor.
     task write_trials;
+        integer       faults;
+        reg           part;
+        reg    [31:0] prior_data;
         begin
             configure(2, 0);
+
+            // Channel 2 runs once, so that a later start loads nothing
+            base[2] = dump_total[2];
+            write_register(2, CONTROL, 32'h00000001);
+            wait_dumps(2, base[2], 30000.0);
+            if (dump_total[2] <= base[2]) begin
+                failure("no dump from channel 2 before the write trials");
+            end
+            write_register(2, CONTROL, 32'h00000000);
+            #15000;
+
             for (trial = 0; trial < HOST_TRIALS; trial = trial + 1) begin
+                prior_data = PRIOR_DATA + 16 * trial;
+                write_register(PRIOR_CHANNEL, PRIOR_INDEX, prior_data);
                 request_status;
-                base[2] = dump_total[2];
+                take_snapshot;
+                if (reg_before[PRIOR_CHANNEL][FIELD_FRAC] !== prior_data || unit_before[1] !== PRIOR_CHANNEL
+                        || unit_before[2] !== PRIOR_INDEX || unit_before[3] !== prior_data) begin
+                    failure($sformatf("write trial %0d: the command unit does not hold the write before it", trial));
+                end
+
+                // Trial
+                base[2]        = dump_total[2];
+                write_trial    = trial;
+                writes_seen    = 0;
+                writes_foreign = 0;
+                write_watch    = 1'b1;
                 fork
                     write_register(2, CONTROL, 32'h00000001);
                     host_reset_in_command(trial_offset(trial, HOST_TRIALS), COMMAND_WRITE, {8'h12, CONTROL});
                 join
                 wait_link_status;
                 request_status;
-                on_after = status[5][2];
+                write_watch = 1'b0;
+                on_after    = status[5][2];
+
+                // Registers and writes against the trial's outcome
+                check_snapshot(trial, on_after === 1'b1, faults);
+                if (writes_seen != (on_after === 1'b1 ? 1 : 0)) begin
+                    failure($sformatf("write trial %0d: channel 2 is %0s with %0d register writes seen, expected %0d",
+                                      trial, on_after ? "on" : "off", writes_seen, on_after === 1'b1 ? 1 : 0));
+                end
+                part = faults != 0 || writes_foreign != 0 || writes_seen != (on_after === 1'b1 ? 1 : 0);
+
+                // Dumps
                 if (on_after === 1'b1) begin
-                    write_whole = write_whole + 1;
                     wait_dumps(2, base[2], 30000.0);
                     if (dump_total[2] <= base[2]) begin
                         failure($sformatf("write trial %0d: channel 2 is on but sends no dump", trial));
@@ -581,14 +769,21 @@ module reset_domain_tb;
                     end
                     #15000;
                 end else begin
-                    write_none = write_none + 1;
                     #15000;
                     if (dump_total[2] != base[2]) begin
                         failure($sformatf("write trial %0d: channel 2 is off but sent a dump", trial));
                     end
                 end
-                $display("TRIAL write %0d offset %0.3f ns: channel 2 %0s", trial,
-                         trial_offset(trial, HOST_TRIALS), on_after ? "on" : "off");
+
+                if (part) begin
+                    write_part = write_part + 1;
+                end else if (on_after === 1'b1) begin
+                    write_whole = write_whole + 1;
+                end else begin
+                    write_none = write_none + 1;
+                end
+                $display("TRIAL write %0d offset %0.3f ns: channel 2 %0s, register writes %0d, snapshot differences %0d",
+                         trial, trial_offset(trial, HOST_TRIALS), on_after ? "on" : "off", writes_seen, faults);
             end
         end
     endtask
@@ -718,6 +913,7 @@ module reset_domain_tb;
         code_part     = 0;
         write_whole   = 0;
         write_none    = 0;
+        write_part    = 0;
         smp_resets    = 0;
         smp_checked   = 0;
         pair_faults   = 0;
@@ -788,10 +984,10 @@ module reset_domain_tb;
                 end
             end
             failures = failures + idle;
-            $display("RESULT nets %0d changes %0d between_edges %0d smp_resets %0d skew_holds %0d dump_pairs %0d (differing %0d, off sample_time %0d) code_trials %0d (written %0d, not %0d, in part %0d) command_skew_holds %0d write_trials %0d (executed %0d, not %0d) measurements %0d link_errors %0d failures %0d",
+            $display("RESULT nets %0d changes %0d between_edges %0d smp_resets %0d skew_holds %0d dump_pairs %0d (differing %0d, off sample_time %0d) code_trials %0d (written %0d, not %0d, in part %0d) command_skew_holds %0d write_trials %0d (executed %0d, not %0d, in part %0d) measurements %0d link_errors %0d failures %0d",
                      NETS, changes, faults, smp_resets, skew_holds, smp_checked, pair_faults, phase_faults,
                      code_whole + code_none + code_part, code_whole, code_none, code_part, skew_command_holds,
-                     write_whole + write_none, write_whole, write_none, measurement_count, errors, failures);
+                     write_whole + write_none + write_part, write_whole, write_none, write_part, measurement_count, errors, failures);
             if (failures != 0 || errors != 0) begin
                 $display("FAIL %0d failures, %0d link errors", failures, errors);
             end else if (smp_resets < SMP_TRIALS || code_whole + code_none < HOST_TRIALS
