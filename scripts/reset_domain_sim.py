@@ -19,6 +19,11 @@ PLANTED = [re.compile(r"^FAIL edge u_sample_port\.sample_valid changed", re.M),
            re.compile(r"^FAIL dump \d+ differs between channels 0 and 1", re.M),
            re.compile(r"^FAIL code trial \d+: .* executed in part", re.M)]
 
+# Failures that the split command strobe must add, where channel 2 takes
+# the write phase of a CONTROL trial with the address and data before it
+SPLIT_PLANTED = [re.compile(r"^FAIL write trial \d+: channel 2 code_frac went from", re.M),
+                 re.compile(r"^FAIL write trial \d+: cfg_wr 00000100 wrote register 05", re.M)]
+
 
 def print_failures(text):
     """First two FAIL lines of each kind, with the lines that detail them."""
@@ -72,16 +77,30 @@ def main():
 
     folder = sim.BUILD / "reset_domain"
     if args.selftest:
-        rtl = sim.patched_rtl(sim.TESTS / "patches" / "reset_domain_async.patch", folder / "async")
-        passed, result, text = simulate("RTL, asynchronous link and sample clears", rtl, folder / "async" / "sim")
-        missing = [pattern.pattern for pattern in PLANTED if not pattern.search(text)]
+        # The command unit's address and data registers take the strobe
+        # itself, and the rest take the testbench's late copy.
+        patches = sim.TESTS / "patches"
+        split = patches / "command_strobe_split.patch"
+        rtl = sim.patched_rtl(patches / "reset_domain_async.patch", folder / "async", after=[split])
+        passed, result, text = simulate("RTL, asynchronous link and sample clears, split command strobe", rtl,
+                                        folder / "async" / "sim")
+        missing = [pattern.pattern for pattern in PLANTED + SPLIT_PLANTED if not pattern.search(text)]
         if passed:
             print("RESET_DOMAIN SELFTEST FAIL: the bad input passed")
             return 1
         if missing:
             print(f"RESET_DOMAIN SELFTEST FAIL: the bad input failed, but not for the planted reason ({', '.join(missing)})")
             return 1
-        print(f"RESET_DOMAIN SELFTEST PASS: the bad input failed ({result})")
+        bad_result = result
+
+        # The split alone must pass, so that the failures above come from
+        # the asynchronous clears and not from the patch.
+        rtl = sim.patched_rtl(split, folder / "split")
+        passed, result, text = simulate("RTL, split command strobe", rtl, folder / "split" / "sim")
+        if not passed:
+            print(f"RESET_DOMAIN SELFTEST FAIL: the split command strobe fails on the mended RTL ({result})")
+            return 1
+        print(f"RESET_DOMAIN SELFTEST PASS: the bad input failed ({bad_result}), the split alone passed")
         return 0
 
     passed, result, text = simulate("RTL", sim.rtl_files(), folder / "rtl")

@@ -64,13 +64,15 @@ def rtl_files(folder=None):
     return sorted((folder or ROOT / "rtl").glob("*.v"))
 
 
-def patched_rtl(patch, folder):
-    """Copy of the RTL with one of the bad-input patches applied."""
+def patched_rtl(patch, folder, after=()):
+    """Copy of the RTL with one of the bad-input patches applied, then any in after."""
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(ROOT / "rtl", folder / "rtl")
-    code, text = run(["patch", "-p1", "-i", str(patch)], folder / "patch.log", cwd=folder)
-    if code != 0:
-        sys.exit(f"FAIL: {patch.name} does not apply to the RTL, see {folder / 'patch.log'}")
+    for each in [patch, *after]:
+        log = folder / f"{each.stem}.log"
+        code, text = run(["patch", "-p1", "-i", str(each)], log, cwd=folder)
+        if code != 0:
+            sys.exit(f"FAIL: {each.name} does not apply to the RTL, see {log}")
     return rtl_files(folder / "rtl")
 
 
