@@ -68,20 +68,55 @@ dumps of the two channels are compared with each other and with their
 sample_time. It asserts ``host_rst_n`` in the command cycle of 6 CODE
 packets and 6 CONTROL writes, with the command unit seeing the strobe the
 same way, and judges each command whole or not at all from status packets
-and dumps. ``--selftest`` runs the same simulation on the RTL with
+and dumps.
+
+A register write cut in part does not always show in the ON bit or the
+dumps, since a write phase that takes the previous channel, index or data
+leaves channel 2 off. Each CONTROL trial therefore follows a write of
+CODE_FRAC to channel 5, with bit 0 set and a new value in every trial, so
+that the command unit holds another channel, index and value when the
+trial's write arrives. Before the trial and after its status packet the
+testbench copies every register of each channel's ``u_regs`` and the
+command unit's ``write_phase``, ``write_channel``, ``cfg_addr`` and
+``cfg_data``, and it records every ``cfg_wr`` pulse in between. A trial
+passes in two cases only. Either nothing changed and no pulse was seen,
+with channel 2 off, or channel 2's ``on`` and ``on_delayed`` alone changed,
+the command unit holds CONTROL 1 of channel 2 and exactly that pulse was
+seen, with channel 2 on. Any other outcome counts the trial as executed in
+part. Channel 2 runs once before the trials, so that a start loads nothing
+from its staged set and the ON bit is the only register that a start
+changes.
+
+``--selftest`` runs the same simulation on the RTL with
 ``tests/patches/reset_domain_async.patch``, the reverse of the fix, which
-restores the earlier RTL file for file.
+restores the earlier RTL file for file. With that patch alone every CONTROL
+trial was still executed whole, because the late copy reaches the whole
+command unit. The selftest therefore also applies
+``tests/patches/command_strobe_split.patch``, which gives ``cfg_addr`` and
+``cfg_data`` their own branch of the decoder's strobe, so that the late
+copy reaches only the write phase and ``write_channel``. There each of the
+6 CONTROL trials wrote CODE_FRAC of channel 2 with the value of the write
+before it, and the selftest requires the snapshot's and the write monitor's
+report of this. The selftest also runs the split on the fixed RTL, which
+passes with the figures of the main run, since there no strobe changes
+between edges and the late copy is never taken.
 
 .. code-block:: text
 
-   before (selftest patch)
-   RESULT nets 27 changes 83673 between_edges 109 smp_resets 12 skew_holds 12 dump_pairs 21 (differing 20, off sample_time 20) code_trials 6 (written 0, not 0, in part 6) command_skew_holds 12 write_trials 6 (executed 6, not 0) measurements 64 link_errors 0 failures 155
-   FAIL edge u_sample_port.sample_valid changed at 279081.929 ns, 0.831 ns after the core clock edge
+   before (selftest patches, asynchronous clears and split command strobe)
+   RESULT nets 27 changes 76904 between_edges 109 smp_resets 12 skew_holds 13 dump_pairs 21 (differing 20, off sample_time 20) code_trials 6 (written 0, not 0, in part 6) command_skew_holds 12 write_trials 6 (executed 0, not 0, in part 6) measurements 59 link_errors 0 failures 179
+   FAIL edge u_packet_unit.command_valid changed at 4313.636 ns, 0.050 ns after the core clock edge
    FAIL code trial 0: CODE_VALID 1 but the slot lacks the new code, so the packet was executed in part
+   FAIL write trial 0: cfg_wr 00000100 wrote register 05 with 3c5a9601, not CONTROL 1 of channel 2
+   FAIL write trial 0: channel 2 code_frac went from 00000000 to 3c5a9601, expected 00000000
+   FAIL write trial 0: command unit write_channel went from 00000005 to 00000002, expected 00000005
+   FAIL write trial 0: channel 2 is off with 1 register writes seen, expected 0
 
-   after (commit e416f8a)
-   RESULT nets 27 changes 77050 between_edges 0 smp_resets 12 skew_holds 0 dump_pairs 14 (differing 0, off sample_time 0) code_trials 6 (written 6, not 0, in part 0) command_skew_holds 0 write_trials 6 (executed 6, not 0) measurements 51 link_errors 0 failures 0
+   after (fixed RTL of commit e416f8a)
+   RESULT nets 27 changes 82087 between_edges 0 smp_resets 12 skew_holds 0 dump_pairs 14 (differing 0, off sample_time 0) code_trials 6 (written 6, not 0, in part 0) command_skew_holds 0 write_trials 6 (executed 6, not 0, in part 0) measurements 52 link_errors 0 failures 0
    RESET_DOMAIN PASS
+
+The figures of both runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +128,7 @@ restores the earlier RTL file for file.
      - 109
      - 0
    * - late copies taken by channel 1 and the command unit
-     - 12 and 12
+     - 13 and 12
      - 0 and 0
    * - dump pairs of channels 0 and 1 that differ
      - 20 of 21
@@ -104,8 +139,11 @@ restores the earlier RTL file for file.
    * - CODE trials executed in part
      - 6 of 6
      - 0 of 6
-   * - CONTROL trials executed whole
+   * - CONTROL trials executed in part
      - 6 of 6
+     - 0 of 6
+   * - CONTROL trials executed whole
+     - 0 of 6
      - 6 of 6
 
 On the fix, sign-off's ``bench`` passed 17 of 17 items, ``coverage`` 3 of
@@ -118,18 +156,29 @@ release run (runs/release11.rst).
 Not checked
 -----------
 
-- The CONTROL check was never seen to fail: with the late strobe the
-  earlier RTL still executed every CONTROL write whole.
-- Each skew model delays one whole load group by one edge. Bits of one
-  engine that disagree, a clear that arrives early, and the paths from
-  ``input_valid`` to the write pointer and from the builder to ``dump_full``
-  and the reasons are covered by the edge monitor alone.
-- The monitor sees only the 27 nets, and only where they change. On the
+- The ON bit and dump check of the CONTROL trials has still not been seen
+  to fail. Every partial write tried leaves channel 2 off with no dump, and
+  only the snapshot and the write monitor report it.
+- The selftest plants one split of the command unit. Two others were run
+  once on the asynchronous clears and were not added. With
+  ``write_channel`` also on the decoder's branch, each trial repeated the
+  write before it exactly, which the write monitor alone reported (6 of 6
+  trials in part, no snapshot difference). With the write phase alone on
+  that branch, no write was made and the command unit's three write
+  registers alone reported it (6 of 6 trials in part).
+- The trials write CONTROL of channel 2 only. A host reset in the command
+  cycle of a staged or start register write is not tried, and the snapshot
+  does not cover the code writer or the engines' datapath.
+- In the main run each skew model delays one whole load group by one edge.
+  Bits of one engine that disagree, a clear that arrives early, and the
+  paths from ``input_valid`` to the write pointer and from the builder to
+  ``dump_full`` and the reasons are covered by the edge monitor alone.
+- The edge monitor sees only the 27 nets, and only where they change. On the
   earlier RTL ``rx_valid``, ``rx_nonempty`` and ``input_valid`` were never
   caught between edges, because the packet's symbols had been taken before
   the reset. It fails if a watched net never changes at all.
 - The simulation is two-state with no delays. An offset of 0 ns is not
   tried, since it is a race there. The order of the flag and the far-side
   pointer in the cycles after the pin falls is argued above, not simulated.
-- The script runs on the RTL only, since it reaches the nets by their RTL
-  names.
+- The script runs on the RTL only, since it reaches the nets and the
+  snapshot's registers by their RTL names.
