@@ -279,4 +279,4 @@ the RTL freeze) with its severity, its fix and the run that covers it.
      - ``smp_rst_n`` and ``host_rst_n`` cleared the core side of their crossings asynchronously, while registers that only the core reset clears read those registers: the sample counter and every engine read ``sample_valid``, the command unit and the wake flops read the command strobe, and the channels, the lost total and the core reasons read the builder. A reset in mid-cycle could let some of them take a sample or a command and others not, so that dumps carried phases a sample away from sample_time, or a CODE packet was executed in part.
      - high
      - The core takes both pins through a two-flop synchronizer on assertion too and clears the sample and link registers synchronously. The core-side FIFO pointers get synchronous clears, and the sample broadcast, ``rx_valid`` and ``tx_ready`` are held low while the synchronizer's flag is low (runs/reset_domains.rst).
-     - reset domain script (``make reset-domain``). It failed on the RTL before the fix, which its selftest patch restores (strobes changed between edges 109 times, 20 of 21 dump pairs differed, 6 of 6 CODE trials executed in part) and passes after it. ``--selftest`` runs it on the reverse of the fix.
+     - reset domain script (``make reset-domain``). It failed on the RTL before the fix, which its selftest patch restores (strobes changed between edges 109 times, 20 of 21 dump pairs differed, 6 of 6 CODE trials executed in part) and passes after it. ``--selftest`` runs it on the reverse of the fix with the command unit's address and data registers on the undelayed strobe, where 6 of 6 CONTROL trials write the previous data (179 failures), and on that split alone, which passes.

@@ -50,7 +50,7 @@ passed 2 of 2 items.
 | static IR drop at 1.25 times full load | <= 2% per rail | VDD 1.11%, VSS 0.45% at the pads; `signoff` ir passes (5.11 mV, 0.47%) | eleventh release, IR script and `signoff` ir |
 | flops behind clock gates | >= 95% | 97.82% (12,988 of 13,278) | eleventh release, gated-flop script |
 | memory BIST, chip selects, reset, scan shift on the final netlist | pass | pass: BIST, chip selects and reset, three chains of 4,426 flops with 0 mismatches (Verilator, no delays) | eleventh release, own scripts |
-| resets split no sample and no command | pass | pass on the RTL: 12 sample resets across a core cycle, 6 CODE and 6 CONTROL host resets, 0 failures; the asynchronous clears fail it (155 failures) | eleventh release, reset domain script and its self-test |
+| resets split no sample and no command | pass | pass on the RTL: 12 sample resets across a core cycle, 6 CODE and 6 CONTROL host resets, 0 failures; the asynchronous clears fail it (155 failures) | eleventh release, reset domain script and its self-test; at commit 787e6bb the CONTROL trials also compare every channel's registers, and the self-test's split command strobe fails all 6 (179 failures) |
 | TopMetal2 spacing (TM2.bR) | none | 0 | eleventh release |
 | per-channel throughput `bench_sample_msps` | >= 40.9 Msps | 40.922 | eleventh release, power script's bench run |
 | starting core utilization | 52% | 52.09% at floorplan | eleventh release, utilization script |
@@ -302,14 +302,19 @@ Open:
 - The reset domain simulation has no layout delays: it models the late
   arrival of a clear by giving one channel and the command unit a copy of
   their strobes one edge late, and it runs on the RTL only, not on the
-  final netlist. Its CONTROL check was never seen to fail, since the
-  earlier RTL also executed every CONTROL write whole
-  (`runs/reset_domains.rst`, Not checked).
+  final netlist. Its CONTROL trials write CONTROL of channel 2 only, and
+  their ON bit and dump check has not been seen to fail; the register
+  snapshot and write monitor beside it fail on the selftest's split
+  command strobe (`runs/reset_domains.rst`, Not checked).
 - The lock check was not applicable inside the release run, whose clone had
   no lock beside it; it passed when run on its own afterwards in the same
   clone.
 
 Figures in this README come from the eleventh release run at commit
 e416f8a unless a row names another run. The commits after e416f8a change
-records and documents only; no RTL, constraint, flow or script file has
-changed since.
+records and documents, except commits c714dea to 787e6bb, which
+strengthen the reset domain simulation's CONTROL trials and its self-test
+(`tests/reset_domain_tb.v`, `scripts/reset_domain_sim.py`,
+`scripts/sim_common.py`, `tests/patches/command_strobe_split.patch`). At
+HEAD, `make reset-domain` passes and its self-test passes; no RTL,
+constraint or flow file has changed since e416f8a.
