@@ -160,8 +160,8 @@ Closed since the first full pass:
 - `make signoff` runs from a clean checkout, with the hand-off views, their
   manifest, the three-load power and IR script and the integration datasheet
   (doc/integration.rst).
-- CI (`bash .ci/run`) passed in 13 min 49 s in a fresh clone with an empty
-  HOME at commit e416f8a.
+- CI (`bash .ci/run`) passed in a fresh clone with an empty HOME in
+  13 min 49 s at commit e416f8a and in 14 min 36 s at commit f091c45.
 
 Closed by the third release run:
 
